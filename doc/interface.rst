@@ -99,9 +99,11 @@ that order, and the two beats of a REG come in order, though beats of other
 carriers may come between them. The order between carriers is free. The
 pilot pass yields no LLRs.
 
-The design applies no backpressure on its own inside a burst, except while the
-common phase round trip runs (between the passes) and when the LLR output is
-held by ``llr_tready``.
+Inside a burst the design holds ``re<n>_ready`` low only while the common
+phase round trip runs (between the passes), at sc 0 of an owned RB in the full
+pass until two LLR credits are free (which happens only when ``llr_tready`` holds
+the output), and, with fewer than four lanes, for ``4/LANES - 1`` cycles after
+every beat.
 
 Ordering rules where requests meet
 ----------------------------------
@@ -169,8 +171,8 @@ high. Writes to read-only fields are ignored.
 | 0x008           | STATUS      | W1C  | 3:0 length mismatch of slice n; 15:8 CPE timeout of         |
 |                 |             |      | carrier c (0)                                               |
 +-----------------+-------------+------+-------------------------------------------------------------+
-| 0x00C           | CPE_TIMEOUT | RW   | 15:0 cycles from forwarding a command to releasing its      |
-|                 |             |      | common phase round trip (1024)                              |
+| 0x00C           | CPE_TIMEOUT | RW   | 15:0 cycles from the start of a symbol in every slice to    |
+|                 |             |      | the release of its common phase round trip (1024)           |
 +-----------------+-------------+------+-------------------------------------------------------------+
 | 0x010           | LLR_SHIFT   | RW   | 4:0 shift S (12)                                            |
 +-----------------+-------------+------+-------------------------------------------------------------+
@@ -283,7 +285,8 @@ Slice sequence per symbol
 
 A slice starts a symbol when it holds a pending command, its previous symbol
 has left the pipeline, its received beam state carries the previous symbol's
-tag, and its DMRS generator is set up for the command. At the start it takes the
+tag (after core reset the beam state is zero and carries tag 3, and the
+first command has tag 0), and its DMRS generator is set up for the command. At the start it takes the
 staged configuration if the command's apply bit is set, switches to the new beam
 state and fixes the symbol's mapping. A slice with no active carrier then ends
 the symbol at once and sends nothing.
@@ -297,7 +300,10 @@ The full pass follows. When its last LLR beat has left, the slice sends its
 status words (noise of each active carrier, then the flags) and the symbol ends.
 
 The spine releases the round trip of a symbol when every active carrier's sums
-have arrived, or when ``CPE_TIMEOUT`` cycles have passed since it forwarded the
-command. Sums and reports with a tag other than the open symbol's are dropped.
+have arrived, or when ``CPE_TIMEOUT`` cycles have passed since every slice
+started the symbol. The spine sees a slice start a symbol when its ``sym_ready``
+rises again after the command was forwarded. Because the timer starts only once
+every slice has started, a correction never reaches a slice before that slice
+has started its symbol. Sums and reports with a tag other than the open symbol's are dropped.
 The loop update starts eight cycles after the release, and the new beam state
 goes to all slices, one beam a cycle, with the symbol's tag.

@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was worked through with concrete cases before design work began
+(DR-01 to DR-13), and the fixed plan was read a second time (R2-1 to R2-6).
+Each row gives the case that failed in the plan as it stood, its severity, the
+fix now in the specification and what covers it. Testbench runs are named by
+their plusargs.
+
+.. |um2| replace:: um\ :sup:`2`
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The spine left core reset before the slices, whose reset runs through a
+       longer pipeline. A beam command taken in the first cycle after reset was
+       broadcast into slices still in reset and lost. A registered ready stayed
+       high for one edge after reset asserted, so one transfer was accepted and
+       dropped.
+     - serious
+     - The spine's reset pipeline is one stage longer than the slices'. Each
+       ready output is gated by its domain's synchronizer output.
+     - ``+case=reset_core`` and ``+case=reset_apb``, with a beam, RE and APB
+       transfer in the first cycle after each reset ends. The testbench fails
+       any handshake while a reset is asserted.
+   * - DR-02
+     - A toggle commit misfired on a reset of one domain. ``presetn`` alone
+       cleared the ``pclk`` toggle and the core loaded reset values in
+       mid-traffic. ``rst_n`` alone cleared the reference, and the core's state
+       then depended on the parity of earlier commits. A commit landing between
+       the passes changed the beam map inside a symbol.
+     - serious
+     - Four-phase request and acknowledge, acting only on a rising request. The
+       core requests a full commit after its own reset. Shadow values take
+       effect between symbols only.
+     - ``+case=reset_core`` (one and then two commits before a core reset in
+       mid-burst), ``+case=reset_apb``, ``+case=commit`` (a commit made during
+       a symbol), each against the model.
+   * - DR-03
+     - The CPE wait never ended when a slice with enabled carriers had no
+       CORESET in the symbol (no burst and no sums), when a burst was lost, or
+       when a pilot pass came one beat short. LLR output then stopped until
+       reset.
+     - serious
+     - The spine waits only for carriers with a CORESET in the commanded symbol.
+       A pass ends at ``re_last`` or at its beat count, with a status bit on a
+       mismatch. A programmable timeout releases the wait with zero sums and a
+       status bit.
+     - ``+case=edges`` (slices with no active carrier), ``+case=durations``,
+       ``+case=withheld``, ``+case=burst_length``. The testbench watchdog fails
+       a run that stops.
+   * - DR-04
+     - The first occasion after reset read history that was never written. The
+       kit's model gave X, and zeros drove the CORDIC at (0, 0) to about
+       100 degrees, which spoiled the CPE of all carriers and the loops. Moving a
+       CORESET or its beam's panel did the same. The kit's model also ORed each
+       write into the stored word and had no write mask.
+     - serious
+     - A count of valid past occasions (0 to 2) per carrier and CORESET,
+       cleared by reset and by a change of position or panel. Count 0 adds
+       nothing to the sums, and an empty sum gives zero phase. The memory
+       wrappers carry their own models.
+     - ``+case=workload`` from reset and ``+case=coresets3`` against the model,
+       also run in the four-state simulator. The model checks
+       (``model/test_model.py``) include the CORDIC at (0, 0).
+   * - DR-05
+     - A REG has 18 LLRs and a beat holds 16, so most beats carried parts of
+       two REGs under one TUSER label, and the 16-bit TUSER had no room for the
+       offset.
+     - serious
+     - Each REG goes out as two beats, the second with ``llr_tkeep`` = 0x0003,
+       and TUSER carries a half bit.
+     - The testbench scoreboard, which places each kept LLR by its own beat's
+       TUSER. ``+case=durations`` with CORESETs of 6, 24 and 66 RBs and
+       durations 1 to 3.
+   * - DR-06
+     - History was shifted in each symbol. A 2- or 3-symbol CORESET overwrote
+       its past occasions with estimates of the same occasion, and the time
+       filter and the CPE prediction used the wrong ages.
+     - serious
+     - One history write per RB per occasion, in the CORESET's last symbol.
+       Other symbols only read.
+     - ``+case=durations`` (2- and 3-symbol CORESETs over three occasions)
+       against the model. An RTL assertion of one write per CORESET and RB per
+       occasion in each memory.
+   * - DR-07
+     - The loops were updated after the symbol, so the next pilot pass started
+       on stale beam state. At least 13 cycles of loop latency were not
+       budgeted.
+     - moderate
+     - The loops update from the pilot-pass reports during the full pass. The
+       slices keep a second beam-state bank and switch at the next pilot pass.
+     - ``+case=workload`` (a frequency-offset step on one beam) against the
+       model, with ``FIGURE symbol_cycles`` held to its limit.
+   * - DR-08
+     - Three lanes cannot share four ports. Integer division dropped port 3,
+       and rounding up gave about 3,990 cycles per symbol against about 2,670.
+     - moderate
+     - ``LANES`` is 1, 2 or 4, and elaboration refuses other values.
+     - The ``LANES`` elaboration check, seen to fail at 3. ``+case=workload``
+       at ``LANES`` 1, 2 and 4 against the throughput limit.
+   * - DR-09
+     - The slice's cell area was planned at 7,100 |um2|, but 16,000 scan flops
+       alone take 5,830 |um2|. With 0.08 |um2| for each other cell the slice
+       would run at 79% in the planned outline.
+     - serious
+     - Cell area re-derived as about 9,750 |um2|, core about 24,000 |um2|
+       (136 x 177 um), die about 316 x 370 um. The final outline comes from the
+       trial layout.
+     - Trial synthesis and placement of the slice at ``LANES`` = 4, with area,
+       flop count and utilization entered in the run table.
+   * - DR-10
+     - A 550 ps stage misses at SS. Clock to output of about 100 ps, 33 ps of
+       setup, 20 ps of uncertainty and OCV leave about 470 ps of logic.
+     - serious
+     - Stages are budgeted at about 470 ps. SLVT is kept to named paths, within
+       25% of the cells.
+     - Timing of the slice at SS after placement with scan flops, OCV and
+       uncertainty. The SLVT count.
+   * - DR-11
+     - Two 24-bit CORDIC iterations per cycle take about 680 ps at SS. At one
+       per cycle the round trip reached 22 cycles.
+     - serious
+     - Accumulators at the slice edge, a carry-save sum over carriers,
+       normalization to 12 bits with an octant fold, and nine iterations at
+       one per cycle. The round trip takes 17 cycles.
+     - Synthesis of ``spine_cpe`` at SS with the slack of each stage. RTL
+       assertions on the slice and spine parts of the round trip.
+   * - DR-12
+     - With both delay-line memories in the east lane column, lane 3 had about
+       1,000 |um2| of room for about 1,040 |um2| of cells.
+     - moderate
+     - Each panel's delay-line memory sits between its two lane columns, and
+       each region has its own density budget.
+     - Density per region from the trial placement, held by the floorplan
+       check.
+   * - DR-13
+     - With the register block at the west channel mouth, the slices'
+       ``cfg_`` and ``sym_`` fan-out (432 nets) and the APB and beam buses took
+       93% of the 10 um channel's tracks.
+     - moderate
+     - Only the APB slave's ``pclk`` registers and the beam input register sit
+       at the mouth. The shadow registers and the broadcasts sit at the
+       spine's centre.
+     - Global route of the top with the channel's congestion.
+   * - R2-1
+     - History stayed counted when a CORESET moved to another beam on the same
+       panel at the same position. The time filter and the CPE then mixed the
+       channels of two beams.
+     - serious
+     - The count also clears when the CORESET's beam number changes.
+     - ``+case=coresets3``.
+   * - R2-2
+     - After a CPE timeout a late slice stayed one symbol behind, because
+       neither sums nor corrections carried a symbol number.
+     - serious
+     - Sums, reports, corrections and beam state carry a 2-bit symbol tag.
+       Late sums are dropped, and an early correction is kept until the slice's
+       pilot pass ends. The spine forwards no further symbol until every slice
+       has started the previous one and the previous round trip has been
+       released.
+     - ``+case=withheld``.
+   * - R2-3
+     - One extra RE beat shifted all later bursts by one symbol.
+     - serious
+     - When the beat count is reached without ``re_last``, the beats up to and
+       including ``re_last`` are taken and dropped. A short pass is completed
+       with zero beats.
+     - ``+case=burst_length``.
+   * - R2-4
+     - The next beam command could change the panel map during the current
+       full pass.
+     - serious
+     - Each slice holds one pending command and switches at its next pilot
+       pass. ``beam_ready`` stays low until every slice has taken the pending
+       command.
+     - ``+case=commit`` (an early command with a changed panel map).
+   * - R2-5
+     - An APB reset during a waiting commit loaded reset values into the core.
+     - serious
+     - The request falls first and the registers clear four ``pclk`` cycles
+       later. A commit whose broadcast has not started is cancelled.
+     - ``+case=reset_apb``.
+   * - R2-6
+     - After a core reset alone, traffic was accepted before the configuration
+       had been restored.
+     - moderate
+     - ``beam_ready`` and every ``re<n>_ready`` stay low until the automatic
+       full commit has reached the spine and all slices.
+     - ``+case=reset_core``.
