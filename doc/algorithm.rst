@@ -73,7 +73,7 @@ Sine and cosine come from a 12-iteration CORDIC in rotation mode:
 
 ::
 
-    x = 1243 ; y = 0 ; z = Theta[13:0]            (z as a signed integer)
+    x = 1243 ; y = 0 ; z = Theta[13:0]            (0 to 16383, in a signed register)
     for i in 0 .. 11:
         if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
         else:      x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
@@ -84,7 +84,9 @@ Sine and cosine come from a 12-iteration CORDIC in rotation mode:
              (y, -x)   if q == 3
 
 ``ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``, which is
-``round(65536 * atan(2^-i) / (2*pi))``. x and y stay within 13 bits signed.
+``round(65536 * atan(2^-i) / (2*pi))``. x and y stay within 13 bits signed. With
+no guard bits the result lies within 7 LSB of ``round(2047*cos)`` and
+``round(2047*sin)``, which the reference model checks over all phases.
 
 The derotated sample of port p multiplies the received sample by
 ``exp(-j*Theta)``:
