@@ -193,8 +193,11 @@ high. Writes to read-only fields are ignored.
 +-----------------+-------------+------+-------------------------------------------------------------+
 
 Software keeps a CORESET inside its carrier (``start + groups <= G``) and inside
-the slot (``first + duration <= 14``). Where two CORESETs of a carrier overlap in
-groups and symbols, the lower-numbered one owns the shared groups.
+the slot (``first + duration <= 14``), and gives the CORESETs of a carrier
+separate groups. Where two CORESETs of a carrier overlap in groups and symbols
+anyway, the lower-numbered one owns the shared groups, and the history of the
+other one's RBs in those groups is undefined until that CORESET has written it,
+so its LLRs there are undefined too.
 
 Slice ports
 -----------

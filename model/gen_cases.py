@@ -546,8 +546,11 @@ def build_withheld():
     case.commit()
     panel = 0x33
     case.symbol(0, 0, panel)
-    case.wait_llr()
+    # The slice takes the first beats of a burst before its command, so the hold
+    # goes in while burst 0 is still in its full pass.
+    case.wait_llr(0.2)
     case.re_hold(3)
+    case.wait_llr()
     case.symbol(1, 0, panel, late=(3,))
     case.idle(2000)
     case.re_release(3)

@@ -1,0 +1,243 @@
+// Collects the slices' CPE partial sums and returns one phase correction per panel.
+module spine_cpe (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+
+    input  logic              open_valid,
+    input  logic [1:0]        open_tag,
+    input  logic [7:0]        open_active,
+    input  logic [15:0]       timeout,
+
+    input  logic [3:0]        sum_valid,
+    input  logic [3:0][1:0]   sum_tag,
+    input  logic [3:0][191:0] sum,
+
+    output logic              corr_valid,
+    output logic [1:0]        corr_tag,
+    output logic [31:0]       corr_phase,
+
+    output logic              release_valid,
+    output logic [1:0]        release_tag,
+    output logic [7:0]        release_missing,
+    output logic              busy
+);
+
+    localparam int SLICES = 4;
+    localparam int PANELS = 2;
+
+    // COLLECTION STATE
+    logic        open_q;
+    logic [1:0]  tag_q;
+    logic [7:0]  active_q;
+    logic [3:0]  arrived_q;
+    logic [15:0] remaining_q;                // cycles left before the timeout
+
+    logic [3:0]  needed;
+    logic [3:0]  accept;
+    logic [3:0]  arrived_now;
+    logic [7:0]  carrier_arrived;
+    logic        expired;
+    logic        release_now;
+
+    always_comb begin
+        for (int s = 0; s < SLICES; s++) begin
+            needed[s] = active_q[2*s] | active_q[2*s+1];
+            accept[s] = open_q & sum_valid[s] & (sum_tag[s] == tag_q) & needed[s] & !arrived_q[s];
+            carrier_arrived[2*s] = arrived_now[s];
+            carrier_arrived[2*s+1] = arrived_now[s];
+        end
+    end
+
+    assign arrived_now = arrived_q | accept;
+
+    // Expiry is taken two counts early, so that release_valid comes timeout
+    // cycles after open_valid (two at least).
+    assign expired = remaining_q <= 16'd2;
+    assign release_now = open_q & ((&(arrived_now | ~needed)) | expired);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_q      <= 1'b0;
+            tag_q       <= 2'd0;
+            active_q    <= 8'd0;
+            arrived_q   <= 4'd0;
+            remaining_q <= 16'd0;
+        end else if (open_valid) begin
+            open_q      <= 1'b1;
+            tag_q       <= open_tag;
+            active_q    <= open_active;
+            arrived_q   <= 4'd0;
+            remaining_q <= timeout;
+        end else if (open_q) begin
+            open_q      <= !release_now;
+            arrived_q   <= arrived_now;
+            remaining_q <= expired ? remaining_q : remaining_q - 16'd1;
+        end
+    end
+
+    assign busy = open_q;
+
+    // RELEASE, CYCLE 2
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_valid   <= 1'b0;
+            release_tag     <= 2'd0;
+            release_missing <= 8'd0;
+        end else begin
+            release_valid <= release_now;
+            if (release_now) begin
+                release_tag     <= tag_q;
+                release_missing <= active_q & ~carrier_arrived;
+            end
+        end
+    end
+
+    // SUM REGISTERS, CYCLE 2
+    // Each slice's two carriers are added on the way in, so that cycle 3 has
+    // four terms per panel and component. The registers are cleared when a
+    // collection opens, so a slice that never sends adds zero. An open in the
+    // cycle of release_valid clears them at the edge where cycle 3 takes
+    // their old values.
+    logic signed [24:0] pair_i [SLICES][PANELS];
+    logic signed [24:0] pair_q [SLICES][PANELS];
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+        logic hold_clk;
+
+        clock_gate u_hold_gate (
+            .clk         (clk),
+            .enable      (accept[s] || open_valid),
+            .test_enable (scan_en),
+            .gated_clk   (hold_clk)
+        );
+
+        for (genvar p = 0; p < PANELS; p++) begin : g_panel
+            logic signed [23:0] carrier0_i;
+            logic signed [23:0] carrier0_q;
+            logic signed [23:0] carrier1_i;
+            logic signed [23:0] carrier1_q;
+            logic signed [24:0] hold_i;
+            logic signed [24:0] hold_q;
+
+            assign carrier0_i = active_q[2*s]   ? sum[s][48*p +: 24]      : 24'sd0;
+            assign carrier0_q = active_q[2*s]   ? sum[s][48*p+24 +: 24]   : 24'sd0;
+            assign carrier1_i = active_q[2*s+1] ? sum[s][96+48*p +: 24]   : 24'sd0;
+            assign carrier1_q = active_q[2*s+1] ? sum[s][96+48*p+24 +: 24] : 24'sd0;
+
+            always_ff @(posedge hold_clk) begin
+                if (open_valid) begin
+                    hold_i <= 25'sd0;
+                    hold_q <= 25'sd0;
+                end else begin
+                    hold_i <= 25'(carrier0_i) + 25'(carrier1_i);
+                    hold_q <= 25'(carrier0_q) + 25'(carrier1_q);
+                end
+            end
+
+            assign pair_i[s][p] = hold_i;
+            assign pair_q[s][p] = hold_q;
+        end
+    end
+
+    // PANEL TOTALS, CYCLE 3
+    // The negated total is formed beside the total rather than after it, to
+    // keep the magnitude out of the carry chain of cycle 3.
+    logic        total_clk;
+    logic        total_valid_q;
+    logic [1:0]  total_tag_q;
+    logic [12:4] stage_valid;
+    logic [1:0]  stage_tag [4:12];
+
+    clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (release_valid),
+        .test_enable (scan_en),
+        .gated_clk   (total_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            total_valid_q <= 1'b0;
+            total_tag_q   <= 2'd0;
+        end else begin
+            total_valid_q <= release_valid;
+            total_tag_q   <= release_tag;
+        end
+    end
+
+    logic signed [26:0] total_i [PANELS];
+    logic signed [26:0] total_q [PANELS];
+    logic        [26:0] magnitude_i [PANELS];
+    logic        [26:0] magnitude_q [PANELS];
+    logic        [15:0] phase [PANELS];
+
+    for (genvar p = 0; p < PANELS; p++) begin : g_total
+        logic signed [26:0] term_i [SLICES];
+        logic signed [26:0] term_q [SLICES];
+        logic signed [26:0] plus_i;
+        logic signed [26:0] plus_q;
+        logic signed [26:0] minus_i;
+        logic signed [26:0] minus_q;
+
+        always_comb begin
+            for (int s = 0; s < SLICES; s++) begin
+                term_i[s] = 27'(pair_i[s][p]);
+                term_q[s] = 27'(pair_q[s][p]);
+            end
+        end
+
+        assign plus_i = term_i[0] + term_i[1] + term_i[2] + term_i[3];
+        assign plus_q = term_q[0] + term_q[1] + term_q[2] + term_q[3];
+        assign minus_i = ~term_i[0] + ~term_i[1] + ~term_i[2] + ~term_i[3] + 27'sd4;
+        assign minus_q = ~term_q[0] + ~term_q[1] + ~term_q[2] + ~term_q[3] + 27'sd4;
+
+        always_ff @(posedge total_clk) begin
+            total_i[p]     <= plus_i;
+            total_q[p]     <= plus_q;
+            magnitude_i[p] <= plus_i[26] ? minus_i : plus_i;
+            magnitude_q[p] <= plus_q[26] ? minus_q : plus_q;
+        end
+
+        spine_cpe_cordic u_cordic (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .total_i     (total_i[p]),
+            .total_q     (total_q[p]),
+            .magnitude_i (magnitude_i[p]),
+            .magnitude_q (magnitude_q[p]),
+            .phase_load  (stage_valid[12]),
+            .phase       (phase[p])
+        );
+    end
+
+    // VALID AND TAG PIPELINE, CYCLES 4 TO 13
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int c = 4; c <= 12; c++) begin
+                stage_valid[c] <= 1'b0;
+                stage_tag[c]   <= 2'd0;
+            end
+            corr_valid <= 1'b0;
+            corr_tag   <= 2'd0;
+        end else begin
+            stage_valid[4] <= total_valid_q;
+            stage_tag[4]   <= total_tag_q;
+            for (int c = 5; c <= 12; c++) begin
+                stage_valid[c] <= stage_valid[c-1];
+                stage_tag[c]   <= stage_tag[c-1];
+            end
+            corr_valid <= stage_valid[12];
+            if (stage_valid[12]) begin
+                corr_tag <= stage_tag[12];
+            end
+        end
+    end
+
+    assign corr_phase = {phase[1], phase[0]};
+
+    // ASSERTIONS
+    a_open_when_idle : assert property (@(posedge clk) disable iff (!rst_n) open_valid |-> !open_q)
+        else $error("spine_cpe: open_valid while a collection is open");
+
+endmodule
