@@ -23,7 +23,7 @@ module sram_1r1w_64x64 (
     );
 
     // CHECKS
-    a_no_collision: assert property (@(posedge clk) !(ren && wen && raddr == waddr))
+    a_no_collision: assert property (@(posedge clk) ren && wen |-> raddr != waddr)
         else $error("read and write of one address in one cycle");
 
 endmodule

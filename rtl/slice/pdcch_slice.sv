@@ -57,8 +57,10 @@ module pdcch_slice
     output logic [31:0]  cfg_stat_data
 );
 
+    // LANES CHECK
+    // Three lanes cannot share the four ports of a beat evenly.
     if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_check
-        $error("pdcch_slice: LANES must be 1, 2 or 4, not %0d", LANES);
+        $fatal(1, "pdcch_slice: LANES must be 1, 2 or 4, not %0d", LANES);
     end
 
     // TEST
@@ -69,6 +71,8 @@ module pdcch_slice
     assign scan_out    = '0;
 
     // RESET
+    // The pin is driven by a spine register. One local flop takes the reset
+    // tree of the slice off the boundary path.
     logic reset_n;
 
     always_ff @(posedge clk) begin

@@ -232,13 +232,11 @@ module slice_ctrl
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             sym_start      <= 1'b0;
-            pilot_go       <= 1'b0;
             cur_cmd        <= '0;
             cur_active     <= '0;
             enable_changed <= '0;
         end else begin
             sym_start <= start_fire;
-            pilot_go  <= sym_start & (cur_active != 2'b00);
             if (start_fire) begin
                 cur_cmd    <= pending_cmd;
                 cur_active <= active_next;
@@ -325,13 +323,14 @@ module slice_ctrl
     logic       sums_ready;
     logic [1:0] status_step;
 
-    assign start_fire  = (state == S_IDLE) && pending_valid && bank_ready && dmrs_ready;
-    assign sums_ready  = (sums_seen || sums_done) && (tracker_seen || tracker_done);
-    assign report_go   = (state == S_PILOT) && sums_ready;
-    assign full_go     = (state == S_WAIT) && corr_taken && pilot_seen;
+    assign start_fire   = (state == S_IDLE) && pending_valid && bank_ready && dmrs_ready;
+    assign sums_ready   = (sums_seen || sums_done) && (tracker_seen || tracker_done);
+    assign report_go    = (state == S_PILOT) && sums_ready;
+    assign pilot_go     = sym_start && (cur_active != 2'b00);
+    assign full_go      = (state == S_WAIT) && corr_taken && pilot_seen;
     assign corr_waiting = (state == S_WAIT) && !corr_taken;
-    assign corr_accept = cpe_corr_valid && (cpe_corr_tag == cur_cmd.tag) && !corr_taken &&
-                         ((state == S_PILOT) || (state == S_WAIT));
+    assign corr_accept  = cpe_corr_valid && (cpe_corr_tag == cur_cmd.tag) && !corr_taken &&
+                          ((state == S_PILOT) || (state == S_WAIT));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -355,7 +354,7 @@ module slice_ctrl
                     end
                 end
                 S_FULL: begin
-                    if (llr_seen && noise_seen) begin
+                    if ((llr_seen || llr_done) && (noise_seen || noise_done)) begin
                         state       <= S_STATUS;
                         status_step <= 2'd0;
                     end
@@ -363,11 +362,11 @@ module slice_ctrl
                 S_STATUS: begin
                     status_step <= status_step + 2'd1;
                     if (status_step == 2'd2) begin
-                        state <= S_DRAIN;
+                        state <= (full_seen || full_done) ? S_IDLE : S_DRAIN;
                     end
                 end
                 S_DRAIN: begin
-                    if (full_seen) begin
+                    if (full_seen || full_done) begin
                         state <= S_IDLE;
                     end
                 end
@@ -442,11 +441,19 @@ module slice_ctrl
 
     // STATUS WORDS
     logic [1:0][23:0] noise_q;
+    logic             noise_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cg_noise (
+        .clk         (clk),
+        .enable      (noise_done || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
         if (!rst_n) begin
             noise_q <= '0;
-        end else if (noise_done) begin
+        end else begin
             noise_q <= noise;
         end
     end

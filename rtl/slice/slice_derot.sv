@@ -101,19 +101,19 @@ module slice_derot
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         logic [1:0][15:0] phase_q;
 
-        // stage 1: beam state and correction
+        // beam state and correction
         logic [15:0] s1_base;
         logic [15:0] s1_tau;
         logic [9:0]  s1_k;
         logic [23:0] s1_sample;
 
-        // stage 2: phase ramp in two halves
+        // phase ramp in two halves
         logic [15:0] s2_base;
         logic [15:0] s2_ramp_low;
         logic [10:0] s2_ramp_high;
         logic [23:0] s2_sample;
 
-        // stages 3 to 9: phase, CORDIC and quadrant
+        // phase, rotation and quadrant map
         logic [15:0]   s3_theta;
         rotor_t        s4_rotor;
         rotor_t        s5_rotor;
@@ -129,7 +129,7 @@ module slice_derot
         logic signed [12:0] s9_cos;
         logic signed [12:0] s9_sin;
 
-        // stage 10: partial products, cos and sin split at bit 7
+        // partial products, cos and sin split at bit 7
         logic signed [19:0] s10_ic_low;
         logic signed [17:0] s10_ic_high;
         logic signed [19:0] s10_qs_low;
@@ -252,8 +252,10 @@ module slice_derot
         always_ff @(posedge clk) begin
             logic signed [27:0] sum_i;
             logic signed [27:0] sum_q;
-            sum_i = ((28'(s10_ic_high) + 28'(s10_qs_high)) <<< 7) + 28'(s10_ic_low) + 28'(s10_qs_low) + 28'sd1024;
-            sum_q = ((28'(s10_qc_high) - 28'(s10_is_high)) <<< 7) + 28'(s10_qc_low) - 28'(s10_is_low) + 28'sd1024;
+            sum_i = ((28'(s10_ic_high) + 28'(s10_qs_high)) <<< 7) +
+                    28'(s10_ic_low) + 28'(s10_qs_low) + 28'sd1024;
+            sum_q = ((28'(s10_qc_high) - 28'(s10_is_high)) <<< 7) +
+                    28'(s10_qc_low) - 28'(s10_is_low) + 28'sd1024;
             dr_data[lane] <= {sat13(sum_q >>> 11), sat13(sum_i >>> 11)};
         end
     end

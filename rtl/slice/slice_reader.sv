@@ -81,7 +81,14 @@ module slice_reader
         assign skid_entry[i] = entry_q;
     end
 
-    assign head            = skid_entry[skid_rd];
+    always_comb begin
+        case (skid_rd)
+            2'd1:    head = skid_entry[1];
+            2'd2:    head = skid_entry[2];
+            default: head = skid_entry[0];
+        endcase
+    end
+
     assign skid_count_next = skid_count + 2'(push) - 2'(pop);
 
     always_ff @(posedge clk) begin
@@ -110,15 +117,18 @@ module slice_reader
     logic            first_carrier;
 
     always_ff @(posedge clk) begin
-        if (sym_start) begin
+        if (!rst_n) begin
+            covering  <= '0;
+            group_max <= '0;
+        end else if (sym_start) begin
             for (int c = 0; c < 2; c++) begin
                 group_max[c] <= cur_setup[c].carrier.groups - 4'd1;
                 for (int j = 0; j < CORESETS; j++) begin
                     covering[c][j] <= cur_setup[c].coreset[j].enable &&
-                                   (cur_setup[c].coreset[j].duration != 2'd0) &&
-                                   (cur_symbol >= cur_setup[c].coreset[j].first) &&
-                                   ({1'b0, cur_symbol} < {1'b0, cur_setup[c].coreset[j].first} +
-                                                             {3'b000, cur_setup[c].coreset[j].duration});
+                                      (cur_setup[c].coreset[j].duration != 2'd0) &&
+                                      (cur_symbol >= cur_setup[c].coreset[j].first) &&
+                                      ({1'b0, cur_symbol} < {1'b0, cur_setup[c].coreset[j].first} +
+                                                            {3'b000, cur_setup[c].coreset[j].duration});
                 end
             end
         end
@@ -130,6 +140,7 @@ module slice_reader
         for (int c = 0; c < 2; c++) begin
             logic [3:0] highest;
             logic       any;
+
             highest = 4'd0;
             any     = 1'b0;
             for (int j = 0; j < CORESETS; j++) begin
@@ -146,8 +157,8 @@ module slice_reader
                     any = 1'b1;
                 end
             end
-            owned_max[c] <= highest;
-            owned_any[c] <= any;
+            owned_max[c] <= rst_n ? highest : 4'd0;
+            owned_any[c] <= rst_n && any;
         end
     end
 
@@ -155,7 +166,7 @@ module slice_reader
 
     // GROUP LOOKAHEAD
     // The owner, beam, panel and REG base of the group after the current one
-    // are worked out over three cycles. Groups are at least 18 beats long, so
+    // are worked out over two cycles. Groups are at least 18 beats long, so
     // the result is ready long before the boundary is reached.
     logic       ahead_carrier;
     logic [3:0] ahead_group;
@@ -178,14 +189,6 @@ module slice_reader
     logic [3:0] p1_start;
     logic [1:0] p1_duration;
     logic [3:0] p1_first;
-
-    logic       p2_owned;
-    logic [1:0] p2_coreset;
-    logic [2:0] p2_beam;
-    logic       p2_panel;
-    logic [1:0] p2_duration;
-    logic [6:0] p2_offset;                 // six RBs per group from the CORESET start
-    logic [1:0] p2_symbol;                 // symbol within the CORESET
 
     logic       ahead_owned;
     logic [1:0] ahead_coreset;
@@ -220,6 +223,7 @@ module slice_reader
 
     always_ff @(posedge clk) begin
         logic [3:0] group_offset;
+        logic [6:0] rb_offset;
         logic [7:0] scaled;
 
         p1_owned    <= lookup_owned;
@@ -230,22 +234,15 @@ module slice_reader
         p1_first    <= lookup_first;
 
         group_offset = ahead_group - p1_start;
-        p2_owned    <= p1_owned;
-        p2_coreset  <= p1_coreset;
-        p2_beam     <= p1_beam;
-        p2_panel    <= cur_panel[p1_beam];
-        p2_duration <= p1_duration;
-        p2_offset   <= {1'b0, group_offset, 2'b00} + {2'b00, group_offset, 1'b0};
-        p2_symbol   <= 2'(cur_symbol - p1_first);
-
-        scaled = (p2_duration[0] ? {1'b0, p2_offset} : 8'd0) +
-                 (p2_duration[1] ? {p2_offset, 1'b0} : 8'd0);
-        ahead_owned    <= p2_owned;
-        ahead_coreset  <= p2_coreset;
-        ahead_beam     <= p2_beam;
-        ahead_panel    <= p2_panel;
-        ahead_duration <= p2_duration;
-        ahead_reg_base <= p2_owned ? scaled + {6'd0, p2_symbol} : 8'd0;
+        rb_offset    = {1'b0, group_offset, 2'b00} + {2'b00, group_offset, 1'b0};
+        scaled       = (p1_duration[0] ? {1'b0, rb_offset} : 8'd0) +
+                       (p1_duration[1] ? {rb_offset, 1'b0} : 8'd0);
+        ahead_owned    <= p1_owned;
+        ahead_coreset  <= p1_coreset;
+        ahead_beam     <= p1_beam;
+        ahead_panel    <= cur_panel[p1_beam];
+        ahead_duration <= p1_duration;
+        ahead_reg_base <= p1_owned ? scaled + 8'(cur_symbol - p1_first) : 8'd0;
     end
 
     assign ahead_next_carrier = (ahead_group == group_max[ahead_carrier]) ? 1'b1 : ahead_carrier;
@@ -264,7 +261,7 @@ module slice_reader
             ahead_carrier <= ahead_next_carrier;
             ahead_group   <= ahead_next_group;
             ahead_age     <= 2'd0;
-        end else if (ahead_age != 2'd3) begin
+        end else if (ahead_age != 2'd2) begin
             ahead_age <= ahead_age + 2'd1;
         end
     end
@@ -299,6 +296,7 @@ module slice_reader
     logic          need_credit;
     logic          credit_ok;
     logic          hold_free;
+    logic          running;
     logic          take;
     logic          take_port;
     logic          drop_pop;
@@ -323,8 +321,9 @@ module slice_reader
     assign credit_ok   = !need_credit || (credit_count >= 5'd2);
     assign hold_free   = !hold_valid || (slot_count == 2'(SLOTS - 1));
 
-    assign take = (state == R_RUN) && !need_load && hold_free && credit_ok &&
-                  (fill || skid_count != 2'd0) && (!boundary || ahead_age == 2'd3);
+    assign running = (state == R_RUN) || start_full;
+    assign take = running && !need_load && hold_free && credit_ok &&
+                  (fill || skid_count != 2'd0) && (!boundary || ahead_age == 2'd2);
     assign take_port = take && !fill;
     assign drop_pop  = (state == R_DROP) && (skid_count != 2'd0);
     assign pop       = take_port || drop_pop;
@@ -338,7 +337,7 @@ module slice_reader
     assign init_full   = pass_complete && !full_pass;
     assign init_pass   = start_pilot || init_full;
     assign ahead_init  = init_pass;
-    assign ahead_load  = (need_load && ahead_age == 2'd3) || (take && boundary);
+    assign ahead_load  = (need_load && ahead_age == 2'd2) || (take && boundary);
 
     always_comb begin
         state_next = state;
@@ -350,13 +349,6 @@ module slice_reader
                     fill_next  = 1'b0;
                 end
             end
-            R_RUN: begin
-                if (take && pass_end && !fill && !head[96]) begin
-                    state_next = R_DROP;
-                end else if (take && !pass_end && !fill && head[96]) begin
-                    fill_next = 1'b1;
-                end
-            end
             R_HOLD: begin
                 if (start_full) begin
                     state_next = R_RUN;
@@ -365,6 +357,11 @@ module slice_reader
             default: begin
             end
         endcase
+        if (take && pass_end && !fill && !head[96]) begin
+            state_next = R_DROP;
+        end else if (take && !pass_end && !fill && head[96]) begin
+            fill_next = 1'b1;
+        end
         if (pass_complete) begin
             state_next = full_pass ? R_IDLE : R_HOLD;
             fill_next  = 1'b0;
@@ -414,7 +411,6 @@ module slice_reader
             pos_rb          <= 7'd0;
             pos_sc          <= 4'd0;
             pos_k           <= 10'd0;
-            pos_reg         <= 8'd0;
         end else if (init_pass) begin
             pos_carrier     <= first_carrier;
             pos_group       <= 4'd0;
@@ -432,7 +428,6 @@ module slice_reader
                     pos_rb_in_group <= pos_rb_in_group + 3'd1;
                     pos_rb          <= pos_rb + 7'd1;
                     pos_k           <= pos_k + 10'(sc_step);
-                    pos_reg         <= pos_reg + 8'(grp_duration);
                 end else if (!group_last) begin
                     pos_rb_in_group <= 3'd0;
                     pos_group       <= pos_group + 4'd1;
@@ -447,9 +442,17 @@ module slice_reader
                 end
             end
         end
+    end
 
-        if (rst_n && ahead_load) begin
+    // The REG index steps by the CORESET duration from RB to RB and restarts
+    // from the looked-up base at every group.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pos_reg <= 8'd0;
+        end else if (ahead_load) begin
             pos_reg <= ahead_reg_base;
+        end else if (take && sc_last && !rb_last) begin
+            pos_reg <= pos_reg + 8'(grp_duration);
         end
     end
 

@@ -74,9 +74,9 @@ module slice_tracker
         end
     end
 
-    // STAGE 1: OPERANDS AND PARTIAL PRODUCTS
+    // OPERANDS AND PARTIAL PRODUCTS
     // Products of two 14-bit values are split at bit 7 of the second operand
-    // and finished in stage 2.
+    // and finished a cycle later.
     logic       s1_valid;
     logic       s1_last;
     logic [2:0] s1_beam;
@@ -171,7 +171,8 @@ module slice_tracker
                 s2_timing_en[unit] <= 1'b0;
                 s2_count_en[unit]  <= 1'b0;
             end else begin
-                s1_timing_en       <= tk_valid && tk_ctx.owned && serving && (tk_ctx.pilot_in_group != 5'd0);
+                s1_timing_en       <= tk_valid && tk_ctx.owned && serving &&
+                                      (tk_ctx.pilot_in_group != 5'd0);
                 s1_count_en        <= tk_valid && tk_ctx.owned && serving && (tk_count != 2'd0);
                 s2_timing_en[unit] <= s1_timing_en;
                 s2_count_en[unit]  <= s1_count_en;
@@ -202,27 +203,31 @@ module slice_tracker
             s1_energy     <= 15'(magnitude(15'(h_i))) + 15'(magnitude(15'(h_q)));
         end
 
-        // STAGE 2: TERMS
+        // TERMS
         always_ff @(posedge clk) begin
             logic signed [29:0] timing_i;
             logic signed [29:0] timing_q;
             logic signed [29:0] freq_i;
             logic signed [29:0] freq_q;
-            timing_i = ((30'(s1_hp_ii_high) + 30'(s1_hp_qq_high)) <<< 7) + 30'(s1_hp_ii_low) + 30'(s1_hp_qq_low);
-            timing_q = ((30'(s1_hp_qi_high) - 30'(s1_hp_iq_high)) <<< 7) + 30'(s1_hp_qi_low) - 30'(s1_hp_iq_low);
-            freq_i   = ((30'(s1_hr_ii_high) + 30'(s1_hr_qq_high)) <<< 7) + 30'(s1_hr_ii_low) + 30'(s1_hr_qq_low);
-            freq_q   = ((30'(s1_hr_qi_high) - 30'(s1_hr_iq_high)) <<< 7) + 30'(s1_hr_qi_low) - 30'(s1_hr_iq_low);
+            timing_i = ((30'(s1_hp_ii_high) + 30'(s1_hp_qq_high)) <<< 7) +
+                       30'(s1_hp_ii_low) + 30'(s1_hp_qq_low);
+            timing_q = ((30'(s1_hp_qi_high) - 30'(s1_hp_iq_high)) <<< 7) +
+                       30'(s1_hp_qi_low) - 30'(s1_hp_iq_low);
+            freq_i   = ((30'(s1_hr_ii_high) + 30'(s1_hr_qq_high)) <<< 7) +
+                       30'(s1_hr_ii_low) + 30'(s1_hr_qq_low);
+            freq_q   = ((30'(s1_hr_qi_high) - 30'(s1_hr_iq_high)) <<< 7) +
+                       30'(s1_hr_qi_low) - 30'(s1_hr_iq_low);
 
-            s2_timing_i[unit]  <= 17'(timing_i >>> 12);
-            s2_timing_q[unit]  <= 17'(timing_q >>> 12);
-            s2_freq_i[unit]    <= 16'(freq_i >>> 13);
-            s2_freq_q[unit]    <= 16'(freq_q >>> 13);
-            s2_doppler[unit]   <= 16'(magnitude(s1_diff_i)) + 16'(magnitude(s1_diff_q));
-            s2_energy[unit]    <= s1_energy;
+            s2_timing_i[unit] <= 17'(timing_i >>> 12);
+            s2_timing_q[unit] <= 17'(timing_q >>> 12);
+            s2_freq_i[unit]   <= 16'(freq_i >>> 13);
+            s2_freq_q[unit]   <= 16'(freq_q >>> 13);
+            s2_doppler[unit]  <= 16'(magnitude(s1_diff_i)) + 16'(magnitude(s1_diff_q));
+            s2_energy[unit]   <= s1_energy;
         end
     end
 
-    // STAGE 3: ACCUMULATION
+    // ACCUMULATION
     // One adder set serves all beams, since a transfer carries a single beam.
     figures_t [1:0]       unit_term;
     figures_t             current;
