@@ -183,9 +183,10 @@ about 3,990 cycles.
 
 With fewer lanes each lane time-shares 4/LANES ports, the slice accepts one beat
 every 4/LANES cycles and a symbol takes 4/LANES times as long. At one lane the
-block has about 40% fewer cells (estimate). LANES is set from the first
-synthesis to the value that comes nearest 290,000 cells. The sign-off command
-fits about 110,000 synthesized cells in one level, well above a slice.
+block has 39% fewer cells than at four (section Size). LANES is set from the
+first synthesis to the value that comes nearest 290,000 cells, which is 2. The
+sign-off command fits about 110,000 synthesized cells in one level, well above
+a slice.
 
 Floorplan
 ---------
@@ -517,28 +518,39 @@ The interface specification (section Resets) holds the full rules.
 Size
 ----
 
-The figures below are planned estimates. None of them has been measured.
+The plan estimated 65,000 cells a slice at four lanes and 30,000 for the spine
+and the top's own logic, 290,000 in all. The first synthesis (run record *Lane
+counts*, and the run table) came out larger, mostly in the per-lane CORDIC of
+the derotator, the eight-beam tracking accumulators and the spine's LLR FIFOs.
+
++-------------------------+---------------+---------------+---------------+
+| Level                   | LANES = 1     | LANES = 2     | LANES = 4     |
++=========================+===============+===============+===============+
+| Slice (cells)           | 41,294        | 62,925        | 76,587        |
++-------------------------+---------------+---------------+---------------+
+| Spine and top (cells)   | 55,586        | 55,586        | 55,586        |
++-------------------------+---------------+---------------+---------------+
+| Whole block (cells)     | 220,762       | 307,286       | 361,934       |
++-------------------------+---------------+---------------+---------------+
+| Against 290,000         | -24%          | +6%           | +25%          |
++-------------------------+---------------+---------------+---------------+
+
+We set ``LANES = 2``, which comes nearest 290,000. The block is then about
+17,000 cells (6%) over the planned size, and we correct the planned size to
+about 307,000 cells. At two lanes a symbol takes 4,047 cycles, 2,024 when
+normalized to four lanes, within the limit of 2,100. The spine was synthesized
+once at four lanes; its logic does not depend on ``LANES``. All counts include
+the memories and clock gates and come from synthesis before scan insertion.
 
 +------------------------------+------------------------------------------------------+
 | Item                         | Planned (estimate)                                   |
 +==============================+======================================================+
-| Slice cells at LANES = 4     | 65,000 (lane datapaths about 38,000, flops about     |
-|                              | 16,000)                                              |
-+------------------------------+------------------------------------------------------+
-| Slice standard-cell area     | 9,750 |um2|                                          |
+| Slice standard-cell area     | 9,750 |um2| at four lanes                            |
 +------------------------------+------------------------------------------------------+
 | Slice macros                 | 10, 6,090 |um2|                                      |
 +------------------------------+------------------------------------------------------+
-| Slice core                   | 136 x 177 um at 66% utilization                      |
-+------------------------------+------------------------------------------------------+
-| Spine and top glue           | 30,000 cells                                         |
-+------------------------------+------------------------------------------------------+
-| Whole block at LANES = 4     | 290,000 cells and 40 memories                        |
-+------------------------------+------------------------------------------------------+
-| Whole block at LANES = 1     | about 40% fewer cells                                |
+| Slice core                   | 136 x 177 um at 66% utilization (first estimate)     |
 +------------------------------+------------------------------------------------------+
 | Top die                      | about 316 x 370 um                                   |
-+------------------------------+------------------------------------------------------+
-| Measured at first synthesis  | recorded in the run table once synthesis has run     |
 +------------------------------+------------------------------------------------------+
 

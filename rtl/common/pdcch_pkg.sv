@@ -2,7 +2,7 @@
 package pdcch_pkg;
 
   // SIZING
-  localparam int LANES = 4;                 // receive ports handled per cycle: 1, 2 or 4
+  localparam int LANES = 2;                 // receive ports handled per cycle: 1, 2 or 4
   localparam int SLOTS = 4 / LANES;         // cycles per beat
 
   // GRID

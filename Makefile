@@ -1,0 +1,202 @@
+PROJECT_ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+DESIGNS ?= designs
+
+# A frozen slice outline, "WIDTH HEIGHT" in microns; empty while it follows the cell area.
+SLICE_OUTLINE ?=
+export SLICE_OUTLINE
+
+include tools/tools.mk
+include flow/settings.mk
+
+.PHONY: all synth floorplan place cts route views counts slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs or its settings change, so a stage is redone only then.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)) ; echo '$(2)' ; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "$(notdir $@): inputs changed" ; fi
+endef
+
+design_field = $(shell python3 scripts/design_files.py $(DESIGNS)/$(1).json $(2))
+
+# Memory models are for simulation; synthesis takes the memories from their Liberty views.
+synth_sources = $(filter-out rtl/models/%,$(call design_field,$(1),files))
+MEMORY_BOXES = fakeram_256x64 fakeregfile_64x64
+
+# SYNTHESIS
+SLICE_DIR = $(BUILD)/pdcch_slice
+TOP_DIR = $(BUILD)/pdcch_top
+SLICE_VIEWS = $(addprefix $(SLICE_DIR)/views/,pdcch_slice.lef pdcch_slice_slow.lib pdcch_slice_typical.lib pdcch_slice_fast.lib)
+SLICE_SDC = constraints/pdcch_slice_func.sdc constraints/pdcch_slice_budgets.sdc
+TOP_SDC = constraints/pdcch_top_func.sdc
+
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stamp,$(call synth_sources,pdcch_slice) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_CELL_LIBS) $(MEMORY_LIBS) $(SYNTH_DONT_USE) $(SLICE_KEEP_MODULES))
+
+$(SLICE_DIR)/synth/pdcch_slice.v: $(SLICE_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis: pdcch_slice, log in $(@D)/synth.log"
+	@$(call synthesize,pdcch_slice,$(call synth_sources,pdcch_slice),$(firstword $(SLICE_SDC)),$@.new,$(MEMORY_BOXES),$(MEMORY_LIBS),$(SLICE_KEEP_MODULES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log ; exit 1 ; }
+	@mv $@.new $@
+
+# The slice is a black box at the top: its ports come from the RTL, its timing from its own views.
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(call synth_sources,pdcch_top) $(TOP_SDC) tools/synth.tcl,$(SYNTH_CELL_LIBS) $(SYNTH_DONT_USE) $(TOP_KEEP_MODULES))
+
+$(TOP_DIR)/synth/pdcch_top.v: $(TOP_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "synthesis: pdcch_top, log in $(@D)/synth.log"
+	@$(call synthesize,pdcch_top,$(call synth_sources,pdcch_top),$(TOP_SDC),$@.new,pdcch_slice $(MEMORY_BOXES),,$(TOP_KEEP_MODULES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log ; exit 1 ; }
+	@mv $@.new $@
+
+synth: $(SLICE_DIR)/synth/pdcch_slice.v $(TOP_DIR)/synth/pdcch_top.v
+
+# LAYOUT
+# Each level runs the stock flow in its own work folder; every stage's database is copied out beside a DEF.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$(1)/orfs PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	MEMORY_LEFS='$(MEMORY_LEFS)' MEMORY_LIBS='$(MEMORY_LIBS)' SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE_DIR)/views \
+	$(ORFS_TOOLS)
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+write_def = DB_IN=$(1) DEF_OUT=$(2) $(call pnr_script,flow/scripts/write_def.tcl) > $(2).log 2>&1
+
+FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/settings.mk tools/tools.mk
+SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/synth/pdcch_slice.v $(SLICE_SDC) flow/pdcch_slice/config.mk $(FLOORPLAN_SCRIPTS) \
+	$(wildcard flow/scripts/slice_*.tcl)
+TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/pdcch_top.v $(TOP_SDC) flow/pdcch_top/config.mk $(FLOORPLAN_SCRIPTS) \
+	$(wildcard flow/scripts/top_*.tcl) $(SLICE_VIEWS)
+
+# $(call floorplan_recipe,LEVEL,SDC)
+define floorplan_recipe
+	@rm -rf $(call results,$(1)) $(BUILD)/$(1)/orfs/logs $(BUILD)/$(1)/orfs/reports
+	@mkdir -p $(call results,$(1))
+	@cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	@cp $(2) $(call results,$(1))/1_2_yosys.sdc
+	@echo "floorplan: $(1), log in $(BUILD)/$(1)/floorplan.log"
+	@$(call orfs,$(1)) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -40 $(BUILD)/$(1)/floorplan.log ; exit 1 ; }
+	@cp $(call results,$(1))/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb
+	@$(call write_def,$(BUILD)/$(1)/floorplan.odb,$(BUILD)/$(1)/floorplan.def)
+endef
+
+# $(call place_recipe,LEVEL)
+define place_recipe
+	@echo "placement: $(1), log in $(BUILD)/$(1)/place.log"
+	@$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1 || { tail -40 $(BUILD)/$(1)/place.log ; exit 1 ; }
+	@cp $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place.odb
+	@$(call write_def,$(BUILD)/$(1)/place.odb,$(BUILD)/$(1)/place.def)
+endef
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth/pdcch_slice.v FORCE
+	$(call stamp,$(SLICE_FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(SLICE_OUTLINE))
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	$(call floorplan_recipe,pdcch_slice,$(firstword $(SLICE_SDC)))
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.odb FORCE
+	$(call stamp,$(SLICE_DIR)/floorplan.odb flow/scripts/scan_stitch.tcl,)
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.stamp
+	$(call place_recipe,pdcch_slice)
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/pdcch_top.v $(SLICE_VIEWS) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(call floorplan_recipe,pdcch_top,$(TOP_SDC))
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
+	$(call stamp,$(TOP_DIR)/floorplan.odb flow/scripts/scan_stitch.tcl,)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	$(call place_recipe,pdcch_top)
+
+# $(call later_stage,LEVEL,STAGE,FLOW_TARGET,RESULT)
+define later_stage
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk flow/scripts/post_cts.tcl,)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
+	@$$(call orfs,$(1)) do-$(2) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
+	@cp $$(call results,$(1))/$(4) $$@
+	@$$(call write_def,$$@,$(BUILD)/$(1)/$(2).def)
+endef
+
+$(eval $(call later_stage,pdcch_slice,cts,place,4_cts.odb))
+$(eval $(call later_stage,pdcch_slice,route,cts,5_route.odb))
+$(eval $(call later_stage,pdcch_top,cts,place,4_cts.odb))
+$(eval $(call later_stage,pdcch_top,route,cts,5_route.odb))
+
+floorplan: $(SLICE_DIR)/floorplan.odb $(TOP_DIR)/floorplan.odb
+place: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
+cts: $(SLICE_DIR)/cts.odb $(TOP_DIR)/cts.odb
+route: $(SLICE_DIR)/route.odb $(TOP_DIR)/route.odb
+
+# SLICE VIEWS
+# The top takes the slice's abstract and timing from its latest stage, one corner a session.
+SLICE_VIEW_STAGE ?= place
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
+	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/scripts/write_views.tcl $(SLICE_SDC),)
+
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) $(MEMORY_LIBS)
+
+# $(call view_recipe,CORNER,KIT_CORNER)
+define view_recipe
+	@echo "slice view: $(1)"
+	@DB_IN=$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb VIEW_DIR=$(SLICE_DIR)/views VIEW_CORNER=$(1) \
+	  VIEW_SDC=$(firstword $(SLICE_SDC)) VIEW_LIBS="$(call corner_libs,$(2))" \
+	  $(call pnr_script,flow/scripts/write_views.tcl) > $(SLICE_DIR)/views/$(1).log 2>&1 || { tail -20 $(SLICE_DIR)/views/$(1).log ; exit 1 ; }
+endef
+
+$(SLICE_VIEWS) &: $(SLICE_DIR)/views.stamp
+	@mkdir -p $(SLICE_DIR)/views
+	$(call view_recipe,slow,SS)
+	$(call view_recipe,typical,TT)
+	$(call view_recipe,fast,FF)
+
+views: $(SLICE_DIR)/views/pdcch_slice.lef
+
+# CELL COUNTS
+counts: $(SLICE_DIR)/synth/pdcch_slice.v $(TOP_DIR)/synth/pdcch_top.v
+	@for level in pdcch_slice pdcch_top ; do \
+	  { echo "level $$level" ; python3 scripts/count_cells.py $(BUILD)/$$level/synth/$$level.v ; \
+	    if [ -f $(BUILD)/$$level/place.def ] ; then python3 scripts/count_cells.py $(BUILD)/$$level/place.def | sed 's/^/placed_/' ; fi ; \
+	  } > $(BUILD)/$$level/counts.txt ; cat $(BUILD)/$$level/counts.txt ; \
+	done
+
+slice-counts: $(SLICE_DIR)/synth/pdcch_slice.v
+	@{ echo "level pdcch_slice" ; python3 scripts/count_cells.py $< ; } | tee $(SLICE_DIR)/counts.txt
+
+# FLOORPLAN CHECKS
+check-floorplan: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
+	for level in pdcch_slice pdcch_top ; do \
+	  LEVEL=$$level DB_IN=$(BUILD)/$$level/place.odb CONFIG=flow/$$level/config.mk \
+	  $(call pnr_script,scripts/check_floorplan.tcl) || exit 1 ; \
+	done
+
+# The checker must fail on a slice whose memory is turned and whose routing reaches M7.
+check-floorplan-selftest: $(SLICE_DIR)/place.odb
+	LEVEL=pdcch_slice DB_IN=$(SLICE_DIR)/place.odb CONFIG=tests/cases/check_floorplan/bad_slice_config.mk \
+	  CHECK_EDIT=tests/cases/check_floorplan/turn_memory.tcl \
+	  $(call pnr_script,scripts/check_floorplan.tcl) > $(SLICE_DIR)/check_selftest.log 2>&1 ; \
+	status=$$? ; cat $(SLICE_DIR)/check_selftest.log ; \
+	if [ $$status -eq 0 ] ; then echo "check_floorplan passed a bad floorplan" ; exit 1 ; fi ; \
+	grep -q "^missed.* macro_orientation_misses" $(SLICE_DIR)/check_selftest.log && \
+	  grep -q "^missed.* max_routing_layer" $(SLICE_DIR)/check_selftest.log
+
+# LANE COUNTS
+# The bench at one, two and four lanes against the specification's throughput, and the refusal of three.
+lanes:
+	SIM_VERILATE='$(SIM_VERILATE)' THREADS=$(THREADS) bash tests/lanes/run_lanes.sh
+
+clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR)
+
+FORCE:
