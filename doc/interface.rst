@@ -308,5 +308,7 @@ started the symbol. The spine sees a slice start a symbol when its ``sym_ready``
 rises again after the command was forwarded. Because the timer starts only once
 every slice has started, a correction never reaches a slice before that slice
 has started its symbol. Sums and reports with a tag other than the open symbol's are dropped.
-The loop update starts eight cycles after the release, and the new beam state
-goes to all slices, one beam a cycle, with the symbol's tag.
+The loop update starts eight cycles after the later of the release and the
+moment every slice has started the released symbol, so that a slice still in the
+previous symbol keeps the beam state it waits for. The new beam state goes to all
+slices, one beam a cycle, with the symbol's tag.

@@ -87,19 +87,14 @@ module pdcch_spine
 
     // CORE RESET
     // The slices see the synchronized reset two stages late and register it once more inside, so they
-    // leave reset at stage 3. The spine's own logic leaves at stage 4, from one copy per unit. Every copy
-    // is gated with the synchronizer output, so that reset asserts everywhere in the same cycle and no
-    // copy is unknown while the pipeline fills.
+    // leave reset at stage 3. The spine's own logic leaves at stage 4, from one copy per unit. The slice
+    // copies are also gated with the synchronizer output, so that the slices are held from the first
+    // edge on while the pipeline fills.
     logic       core_reset_n;
     logic [2:0] reset_pipe_n;
-    logic       reset_beam_q;
-    logic       reset_regs_q;
-    logic       reset_cpe_q;
-    logic       reset_loops_q;
-    logic       reset_llr_q;
-    logic       reset_check_q;
     logic       reset_beam_n;
-    logic       reset_regs_n;
+    logic       reset_commit_n;
+    logic       reset_status_n;
     logic       reset_cpe_n;
     logic       reset_loops_n;
     logic       reset_llr_n;
@@ -114,20 +109,14 @@ module pdcch_spine
 
     always_ff @(posedge clk) begin
         reset_pipe_n <= {reset_pipe_n[1:0], core_reset_n};
-        reset_beam_q <= reset_pipe_n[2];
-        reset_regs_q <= reset_pipe_n[2];
-        reset_cpe_q <= reset_pipe_n[2];
-        reset_loops_q <= reset_pipe_n[2];
-        reset_llr_q <= reset_pipe_n[2];
-        reset_check_q <= reset_pipe_n[2];
+        reset_beam_n <= reset_pipe_n[2];
+        reset_commit_n <= reset_pipe_n[2];
+        reset_status_n <= reset_pipe_n[2];
+        reset_cpe_n <= reset_pipe_n[2];
+        reset_loops_n <= reset_pipe_n[2];
+        reset_llr_n <= reset_pipe_n[2];
+        reset_check_n <= reset_pipe_n[2];
     end
-
-    assign reset_beam_n = reset_beam_q & core_reset_n;
-    assign reset_regs_n = reset_regs_q & core_reset_n;
-    assign reset_cpe_n = reset_cpe_q & core_reset_n;
-    assign reset_loops_n = reset_loops_q & core_reset_n;
-    assign reset_llr_n = reset_llr_q & core_reset_n;
-    assign reset_check_n = reset_check_q & core_reset_n;
 
     // APB RESET
     logic apb_reset_n;
@@ -199,16 +188,14 @@ module pdcch_spine
     // Every group that crosses the slice boundary is registered here, beside the slice it serves.
     for (genvar s = 0; s < 4; s++) begin : g_slice
         logic slice_reset_q;
-        logic port_reset_q;
         logic reset_port_n;
 
         always_ff @(posedge clk) begin
             slice_reset_q <= reset_pipe_n[0];
-            port_reset_q <= reset_pipe_n[2];
+            reset_port_n <= reset_pipe_n[2];
         end
 
         assign slice_rst_n[s] = slice_reset_q & core_reset_n;
-        assign reset_port_n = port_reset_q & core_reset_n;
 
         // RE skid buffer. The top's ready is the slice's ready one cycle late, so the two entries hold the
         // beats that arrive in that cycle and the one before. Beats of a new burst are not taken before
@@ -216,6 +203,7 @@ module pdcch_spine
         logic        re_ready_q;
         logic        re_main_valid_q;
         logic        re_skid_valid_q;
+        logic        re_skid_select_q;
         logic [96:0] re_main_q;
         logic [96:0] re_skid_q;
         logic        re_accept;
@@ -239,10 +227,12 @@ module pdcch_spine
                 re_ready_q <= 1'b0;
                 re_main_valid_q <= 1'b0;
                 re_skid_valid_q <= 1'b0;
+                re_skid_select_q <= 1'b0;
             end else begin
                 re_ready_q <= slice_re_ready[s] && !re_skid_valid_next && configured;
                 re_main_valid_q <= re_main_open ? (re_skid_valid_q || re_accept) : 1'b1;
                 re_skid_valid_q <= re_skid_valid_next;
+                re_skid_select_q <= re_skid_valid_next;
             end
         end
 
@@ -260,8 +250,9 @@ module pdcch_spine
             .gated_clk   (re_skid_clk)
         );
 
+        // A copy of the skid flag drives the 97 data selects, so that the gate enables stay fast.
         always_ff @(posedge re_main_clk) begin
-            re_main_q <= re_skid_valid_q ? re_skid_q : {re_last[s], re_data[s]};
+            re_main_q <= re_skid_select_q ? re_skid_q : {re_last[s], re_data[s]};
         end
 
         always_ff @(posedge re_skid_clk) begin
@@ -518,7 +509,8 @@ module pdcch_spine
     // REGISTERS
     spine_regs u_regs (
         .clk             (clk),
-        .reset_n         (reset_regs_n),
+        .commit_reset_n  (reset_commit_n),
+        .status_reset_n  (reset_status_n),
         .pclk            (pclk),
         .apb_reset_n     (apb_reset_n),
         .scan_en         (scan_en),
@@ -561,6 +553,7 @@ module pdcch_spine
         .open_tag        (open_tag),
         .open_active     (open_active),
         .timeout         (cpe_timeout),
+        .slices_started  (slices_idle),
         .sum_valid       (sum_in_valid),
         .sum_tag         (sum_in_tag),
         .sum             (sum_in),

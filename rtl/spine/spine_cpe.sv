@@ -8,6 +8,7 @@ module spine_cpe (
     input  logic [1:0]        open_tag,
     input  logic [7:0]        open_active,
     input  logic [15:0]       timeout,
+    input  logic              slices_started,     // every slice has started the open symbol
 
     input  logic [3:0]        sum_valid,
     input  logic [3:0][1:0]   sum_tag,
@@ -51,8 +52,10 @@ module spine_cpe (
 
     assign arrived_now = arrived_q | accept;
 
-    // Expiry is taken two counts early, so that release_valid comes timeout
-    // cycles after open_valid (two at least).
+    // The timeout counts only once every slice has started the open symbol, so
+    // that a slice still draining the previous symbol is not timed out. Expiry
+    // is taken two counts early, so that release_valid comes timeout counted
+    // cycles after that point (two at least).
     assign expired = remaining_q <= 16'd2;
     assign release_now = open_q & ((&(arrived_now | ~needed)) | expired);
 
@@ -72,7 +75,7 @@ module spine_cpe (
         end else if (open_q) begin
             open_q      <= !release_now;
             arrived_q   <= arrived_now;
-            remaining_q <= expired ? remaining_q : remaining_q - 16'd1;
+            remaining_q <= (expired || !slices_started) ? remaining_q : remaining_q - 16'd1;
         end
     end
 

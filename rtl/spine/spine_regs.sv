@@ -3,7 +3,8 @@ module spine_regs
     import pdcch_pkg::*;
 (
     input  logic                clk,
-    input  logic                reset_n,           // core, spine stage
+    input  logic                commit_reset_n,    // core, spine stage
+    input  logic                status_reset_n,    // core, spine stage, a copy of its own
     input  logic                pclk,
     input  logic                apb_reset_n,       // synchronized presetn
     input  logic                scan_en,
@@ -129,7 +130,7 @@ module spine_regs
     // COMMIT, CORE SIDE
     spine_regs_commit u_commit (
         .clk            (clk),
-        .reset_n        (reset_n),
+        .reset_n        (commit_reset_n),
         .scan_en        (scan_en),
         .commit_request (commit_request),
         .commit_ack     (commit_ack),
@@ -154,7 +155,7 @@ module spine_regs
     // STATUS, CORE SIDE
     spine_regs_status u_status (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (status_reset_n),
         .scan_en         (scan_en),
         .stat_valid      (stat_valid),
         .stat_addr       (stat_addr),

@@ -331,7 +331,11 @@ module spine_regs_bank
                 read_data = {carrier_q[carrier_index].nid, 8'd0, carrier_q[carrier_index].groups, 3'd0,
                              carrier_q[carrier_index].enable};
             end else begin
-                read_data = {14'd0, coreset_q[carrier_index][carrier_word - 2'd1]};
+                case (carrier_word)
+                    2'd1: read_data = {14'd0, coreset_q[carrier_index][0]};
+                    2'd2: read_data = {14'd0, coreset_q[carrier_index][1]};
+                    default: read_data = {14'd0, coreset_q[carrier_index][2]};
+                endcase
             end
         end else if (in_noise) begin
             read_data = {8'd0, noise_q[noise_index]};

@@ -99,7 +99,7 @@ module spine_regs_commit
                 BROADCAST: begin
                     count_q <= count_q + 4'd1;
                     if (last) begin
-                        // A broadcast always completes; it is acknowledged only if its request stayed up.
+                        // A broadcast always completes, but it is acknowledged only if its request stayed up.
                         if (low_seen_q || !request_seen) begin
                             state_q <= IDLE;
                         end else begin
@@ -154,50 +154,77 @@ module spine_regs_commit
 
     // BROADCAST
     // Nine writes per slice, one a cycle: carrier 2s and its CORESETs, carrier 2s+1 and its CORESETs,
-    // then the LLR shift, each in its APB register layout.
+    // then the LLR shift, each in its APB register layout. The word is registered here, because the
+    // select fans out to all 128 data bits and the repeaters beside the slices are a long wire away.
     function automatic logic [31:0] carrier_word(input carrier_cfg_t value);
         return {value.nid, 8'd0, value.groups, 3'd0, value.enable};
     endfunction
 
-    assign cfg_wr = state_q == BROADCAST;
-    assign cfg_addr = count_q;
+    logic [3:0][31:0] word;
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             case (count_q)
-                4'd0: cfg_wdata[s] = carrier_word(buffer_setup_q[2 * s].carrier);
-                4'd1: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s].coreset[0]};
-                4'd2: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s].coreset[1]};
-                4'd3: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s].coreset[2]};
-                4'd4: cfg_wdata[s] = carrier_word(buffer_setup_q[2 * s + 1].carrier);
-                4'd5: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[0]};
-                4'd6: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[1]};
-                4'd7: cfg_wdata[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[2]};
-                default: cfg_wdata[s] = {27'd0, buffer_shift_q};
+                4'd0: word[s] = carrier_word(buffer_setup_q[2 * s].carrier);
+                4'd1: word[s] = {14'd0, buffer_setup_q[2 * s].coreset[0]};
+                4'd2: word[s] = {14'd0, buffer_setup_q[2 * s].coreset[1]};
+                4'd3: word[s] = {14'd0, buffer_setup_q[2 * s].coreset[2]};
+                4'd4: word[s] = carrier_word(buffer_setup_q[2 * s + 1].carrier);
+                4'd5: word[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[0]};
+                4'd6: word[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[1]};
+                4'd7: word[s] = {14'd0, buffer_setup_q[2 * s + 1].coreset[2]};
+                default: word[s] = {27'd0, buffer_shift_q};
             endcase
         end
     end
+
+    logic             cfg_wr_q;
+    logic [3:0]       cfg_addr_q;
+    logic [3:0][31:0] cfg_wdata_q;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            cfg_wr_q <= 1'b0;
+        end else begin
+            cfg_wr_q <= state_q == BROADCAST;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cfg_addr_q <= count_q;
+        cfg_wdata_q <= word;
+    end
+
+    assign cfg_wr = cfg_wr_q;
+    assign cfg_addr = cfg_addr_q;
+    assign cfg_wdata = cfg_wdata_q;
 
     // SHADOW COPY
     // The spine only needs to know which carriers are active in each symbol, so the CORESET fields are
     // reduced to a 14-symbol map per carrier when the broadcast ends. A group count above 11 disables the
     // carrier, as it does in the slices.
+    function automatic logic covers(input logic enable, input logic [3:0] first, input logic [1:0] duration,
+                                    input logic [3:0] symbol);
+        logic [4:0] after;
+        after = {1'b0, first} + {3'd0, duration};
+        return enable && first <= symbol && {1'b0, symbol} < after;
+    endfunction
+
     logic [7:0][13:0] symbols_next;
+    logic [7:0]       carrier_on;
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
+            carrier_on[c] = buffer_setup_q[c].carrier.enable
+                          && buffer_setup_q[c].carrier.groups != 4'd0
+                          && buffer_setup_q[c].carrier.groups <= 4'd11;
             for (int l = 0; l < 14; l++) begin
                 symbols_next[c][l] = 1'b0;
                 for (int j = 0; j < 3; j++) begin
-                    if (buffer_setup_q[c].coreset[j].enable
-                        && {1'b0, buffer_setup_q[c].coreset[j].first} <= 5'(l)
-                        && 5'(l) < {1'b0, buffer_setup_q[c].coreset[j].first} + {3'd0, buffer_setup_q[c].coreset[j].duration}) begin
+                    if (carrier_on[c] && covers(buffer_setup_q[c].coreset[j].enable, buffer_setup_q[c].coreset[j].first,
+                                                buffer_setup_q[c].coreset[j].duration, 4'(l))) begin
                         symbols_next[c][l] = 1'b1;
                     end
-                end
-                if (!buffer_setup_q[c].carrier.enable || buffer_setup_q[c].carrier.groups == 4'd0
-                    || buffer_setup_q[c].carrier.groups > 4'd11) begin
-                    symbols_next[c][l] = 1'b0;
                 end
             end
         end

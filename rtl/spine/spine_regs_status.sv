@@ -124,37 +124,28 @@ module spine_regs_status (
     end
 
     // SNAPSHOT
+    // No reset here: the first load follows the reset at once, and the pclk side takes a snapshot only
+    // after a request, which always follows a load.
     logic snapshot_clk;
 
     clock_gate u_snapshot_gate (
         .clk         (clk),
-        .enable      (load | ~reset_n),
+        .enable      (load),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );
 
     always_ff @(posedge snapshot_clk) begin
-        if (!reset_n) begin
-            snap_mismatch <= '0;
-            snap_timeout <= '0;
-            snap_symbols <= '0;
-            snap_noise <= '0;
-            snap_theta <= '0;
-            snap_tau <= '0;
-            snap_nu <= '0;
-            snap_cls <= '0;
-        end else begin
-            snap_mismatch <= mismatch_q | mismatch_event;
-            snap_timeout <= timeout_q | timeout_event;
-            snap_symbols <= symbols_q;
-            for (int c = 0; c < 8; c++) begin
-                snap_noise[c] <= noise_q[c];
-            end
-            snap_theta <= beam_theta;
-            snap_tau <= beam_tau;
-            snap_nu <= beam_nu;
-            snap_cls <= beam_cls;
+        snap_mismatch <= mismatch_q | mismatch_event;
+        snap_timeout <= timeout_q | timeout_event;
+        snap_symbols <= symbols_q;
+        for (int c = 0; c < 8; c++) begin
+            snap_noise[c] <= noise_q[c];
         end
+        snap_theta <= beam_theta;
+        snap_tau <= beam_tau;
+        snap_nu <= beam_nu;
+        snap_cls <= beam_cls;
     end
 
 endmodule
