@@ -71,12 +71,22 @@ module pdcch_slice
     assign scan_out    = '0;
 
     // RESET
-    // The pin is driven by a spine register. One local flop takes the reset
-    // tree of the slice off the boundary path.
-    logic reset_n;
+    // The pin is driven by a spine register. Local flops take the reset tree
+    // of the slice off the boundary path, one per unit to split the load.
+    logic reset_ctrl_n;
+    logic reset_reader_n;
+    logic reset_derot_n;
+    logic reset_chest_n;
+    logic reset_combiner_n;
+    logic reset_tracker_n;
 
     always_ff @(posedge clk) begin
-        reset_n <= rst_n;
+        reset_ctrl_n     <= rst_n;
+        reset_reader_n   <= rst_n;
+        reset_derot_n    <= rst_n;
+        reset_chest_n    <= rst_n;
+        reset_combiner_n <= rst_n;
+        reset_tracker_n  <= rst_n;
     end
 
     // INPUT PORT REGISTERS
@@ -98,7 +108,7 @@ module pdcch_slice
     logic [31:0]          cfg_wdata_q;
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_ctrl_n) begin
             re_valid_q       <= 1'b0;
             llr_credit_q     <= 1'b0;
             sym_valid_q      <= 1'b0;
@@ -158,7 +168,7 @@ module pdcch_slice
 
     slice_ctrl u_ctrl (
         .clk            (clk),
-        .rst_n          (reset_n),
+        .rst_n          (reset_ctrl_n),
         .port_rst_n     (rst_n),
         .scan_en        (scan_en),
         .sym_valid      (sym_valid_q),
@@ -218,7 +228,7 @@ module pdcch_slice
 
     slice_reader u_reader (
         .clk        (clk),
-        .rst_n      (reset_n),
+        .rst_n      (reset_reader_n),
         .port_rst_n (rst_n),
         .scan_en    (scan_en),
         .re_valid   (re_valid_q),
@@ -251,7 +261,7 @@ module pdcch_slice
 
     slice_derot u_derot (
         .clk      (clk),
-        .rst_n    (reset_n),
+        .rst_n    (reset_derot_n),
         .rd_valid (rd_valid),
         .rd_slot  (rd_slot),
         .rd_ctx   (rd_ctx),
@@ -279,7 +289,7 @@ module pdcch_slice
 
     slice_chest u_chest (
         .clk            (clk),
-        .rst_n          (reset_n),
+        .rst_n          (reset_chest_n),
         .scan_en        (scan_en),
         .dr_valid       (dr_valid),
         .dr_slot        (dr_slot),
@@ -315,7 +325,7 @@ module pdcch_slice
     // COMBINING
     slice_combiner u_combiner (
         .clk       (clk),
-        .rst_n     (reset_n),
+        .rst_n     (reset_combiner_n),
         .scan_en   (scan_en),
         .ch_valid  (ch_valid),
         .ch_slot   (ch_slot),
@@ -335,7 +345,7 @@ module pdcch_slice
     // TRACKING
     slice_tracker u_tracker (
         .clk          (clk),
-        .rst_n        (reset_n),
+        .rst_n        (reset_tracker_n),
         .scan_en      (scan_en),
         .sym_start    (sym_start),
         .cur_tag      (cur_cmd.tag),
@@ -361,7 +371,7 @@ module pdcch_slice
     assign corr_arrives = cpe_corr_valid && (cpe_corr_tag == cur_cmd.tag) && corr_waiting;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_corr_check
-        a_corr_to_lane: assert property (@(posedge clk) disable iff (!reset_n)
+        a_corr_to_lane: assert property (@(posedge clk) disable iff (!reset_derot_n)
             $past(corr_arrives, 3) |-> u_derot.g_lane[lane].phase_q == $past(cpe_corr_phase, 3))
             else $error("correction took more than three cycles to reach lane %0d", lane);
     end

@@ -437,35 +437,28 @@ module slice_chest
     );
 
     // TRACKER STREAM
-    // Lanes outside the owner's panel carry zero, and so does H1 outside owned groups.
-    logic [LANES-1:0][27:0] tk_h_next;
-    logic [LANES-1:0][27:0] tk_h1_next;
+    // The stream leaves beside the CPE terms, so that the tracker's sums are
+    // final in the same cycle as the CPE sums. It has its own copy of the
+    // stage-4 estimates to halve the load on them. The tracker enables every
+    // term by owner and panel itself, so lanes are not zeroed here.
+    logic [NQ-1:0][27:0] tk_h_4;
+
+    always_ff @(posedge clk) begin
+        tk_h_4 <= h_3;
+    end
 
     always_comb begin
-        tk_h_next = '0;
-        tk_h1_next = '0;
-        if (serving_4) begin
-            for (int e = 0; e < NQ; e++) begin
-                tk_h_next[lane_of(e, ctx_4.panel)] = h_4[e];
-                tk_h1_next[lane_of(e, ctx_4.panel)] = ctx_4.owned ? h1_4[e] : '0;
-            end
+        tk_h = '0;
+        tk_h1 = '0;
+        for (int e = 0; e < NQ; e++) begin
+            tk_h[lane_of(e, ctx_4.panel)] = tk_h_4[e];
+            tk_h1[lane_of(e, ctx_4.panel)] = h1_4[e];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            tk_valid <= 1'b0;
-        end else begin
-            tk_valid <= valid_4;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        tk_slot  <= slot_4;
-        tk_ctx   <= ctx_4;
-        tk_h     <= tk_h_next;
-        tk_h1    <= tk_h1_next;
-        tk_count <= count_of(count, ctx_4.carrier, ctx_4.owned, ctx_4.coreset);
-    end
+    assign tk_valid = valid_4;
+    assign tk_slot  = slot_4;
+    assign tk_ctx   = ctx_4;
+    assign tk_count = count_of(count, ctx_4.carrier, ctx_4.owned, ctx_4.coreset);
 
 endmodule

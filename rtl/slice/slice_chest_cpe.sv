@@ -110,27 +110,54 @@ module slice_chest_cpe #(
         end
     end
 
-    // STAGE 3: SUMS
+    // STAGE 3: PAIR SUMS
+    // The lanes' terms are added and the sum is decoded to one-hot a stage
+    // ahead of the accumulators.
+    logic signed [23:0] pair_i;
+    logic signed [23:0] pair_q;
+    logic [3:0]         select_c;
+    logic               end_c;
+
+    always_ff @(posedge clk) begin
+        logic signed [23:0] add_i;
+        logic signed [23:0] add_q;
+        add_i = '0;
+        add_q = '0;
+        for (int e = 0; e < NQ; e++) begin
+            add_i = add_i + 24'(term_i[e]);
+            add_q = add_q + 24'(term_q[e]);
+        end
+        pair_i <= add_i;
+        pair_q <= add_q;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            select_c <= '0;
+            end_c    <= 1'b0;
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                select_c[i] <= add_b && {carrier_b, panel_b} == 2'(i);
+            end
+            end_c <= end_b;
+        end
+    end
+
+    // STAGE 4: SUMS
     // A carrier has at most 198 pilots and two ports per panel, each term below
     // 2^14 in size, so the sums stay inside 24 bits and sat24 never acts.
     logic signed [23:0] sum_i [4];
     logic signed [23:0] sum_q [4];
 
     always_ff @(posedge clk) begin
-        if (!rst_n || sym_start) begin
-            sum_i <= '{default: '0};
-            sum_q <= '{default: '0};
-        end else if (add_b) begin
-            logic signed [23:0] add_i;
-            logic signed [23:0] add_q;
-            add_i = '0;
-            add_q = '0;
-            for (int e = 0; e < NQ; e++) begin
-                add_i = add_i + 24'(term_i[e]);
-                add_q = add_q + 24'(term_q[e]);
+        for (int i = 0; i < 4; i++) begin
+            if (!rst_n || sym_start) begin
+                sum_i[i] <= '0;
+                sum_q[i] <= '0;
+            end else if (select_c[i]) begin
+                sum_i[i] <= sum_i[i] + pair_i;
+                sum_q[i] <= sum_q[i] + pair_q;
             end
-            sum_i[{carrier_b, panel_b}] <= sum_i[{carrier_b, panel_b}] + add_i;
-            sum_q[{carrier_b, panel_b}] <= sum_q[{carrier_b, panel_b}] + add_q;
         end
     end
 
@@ -138,7 +165,7 @@ module slice_chest_cpe #(
         if (!rst_n) begin
             sums_done <= 1'b0;
         end else begin
-            sums_done <= end_b;
+            sums_done <= end_c;
         end
     end
 

@@ -305,6 +305,9 @@ module slice_chest_delay
     end
 
     // OUTPUT
+    // The beat, its RB fields and the two filtered pilots are registered before
+    // the blend, because the store select and the RB queue read leave no time
+    // for the weighted sum in the same cycle.
     re_ctx_t                ctx_out;
     logic [LANES-1:0][25:0] d_out;
     logic [LANES-1:0][27:0] h_out;
@@ -322,16 +325,52 @@ module slice_chest_delay
             logic [1:0] port;
             port = 2'(int'(slot_4) * LANES + lane);
             d_out[lane] = line_held[port[1]][26 * int'(port[0]) +: 26];
-            h_out[lane] = '0;
         end
+    end
+
+    logic                   release_5;
+    logic                   blend_clk;
+    logic [1:0]             slot_5;
+    re_ctx_t                ctx_5;
+    logic [LANES-1:0][25:0] d_5;
+    blend_t                 weights_5;
+    logic [1:0][27:0]       before_5;
+    logic [1:0][27:0]       after_5;
+
+    clock_gate u_blend_gate (
+        .clk         (clk),
+        .enable      (release_4),
+        .test_enable (scan_en),
+        .gated_clk   (blend_clk)
+    );
+
+    always_ff @(posedge blend_clk) begin
+        slot_5    <= slot_4;
+        ctx_5     <= ctx_out;
+        d_5       <= d_out;
+        weights_5 <= weights;
+        before_5  <= ht_before;
+        after_5   <= ht_after;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_5 <= 1'b0;
+        end else begin
+            release_5 <= release_4;
+        end
+    end
+
+    always_comb begin
+        h_out = '0;
         for (int e = 0; e < NQ; e++) begin
             logic port;
             int   lane;
-            port = (NQ == 2) ? 1'(e) : slot_4[0];
-            lane = (LANES == 4) ? 2 * int'(rb_out.panel) + e : e;
-            if (port_present(2 * int'(rb_out.panel) + int'(port), slot_4)) begin
-                h_out[lane] = {blend(weights, ht_before[port][27:14], ht_after[port][27:14]),
-                               blend(weights, ht_before[port][13:0], ht_after[port][13:0])};
+            port = (NQ == 2) ? 1'(e) : slot_5[0];
+            lane = (LANES == 4) ? 2 * int'(ctx_5.panel) + e : e;
+            if (port_present(2 * int'(ctx_5.panel) + int'(port), slot_5)) begin
+                h_out[lane] = {blend(weights_5, before_5[port][27:14], after_5[port][27:14]),
+                               blend(weights_5, before_5[port][13:0], after_5[port][13:0])};
             end
         end
     end
@@ -340,15 +379,15 @@ module slice_chest_delay
 
     clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (release_4),
+        .enable      (release_5),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        ch_slot <= slot_4;
-        ch_ctx  <= ctx_out;
-        ch_d    <= d_out;
+        ch_slot <= slot_5;
+        ch_ctx  <= ctx_5;
+        ch_d    <= d_5;
         ch_h    <= h_out;
     end
 
@@ -356,7 +395,7 @@ module slice_chest_delay
         if (!rst_n) begin
             ch_valid <= 1'b0;
         end else begin
-            ch_valid <= release_4;
+            ch_valid <= release_5;
         end
     end
 

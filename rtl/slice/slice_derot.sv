@@ -19,7 +19,7 @@ module slice_derot
     output logic [LANES-1:0][25:0] dr_data
 );
 
-    localparam int STAGES = 11;
+    localparam int STAGES = 16;
     localparam logic signed [12:0] CORDIC_START = 13'sd1243;
 
     typedef struct packed {
@@ -114,30 +114,22 @@ module slice_derot
         logic [23:0] s2_sample;
 
         // phase, rotation and quadrant map
-        logic [15:0]   s3_theta;
-        rotor_t        s4_rotor;
-        rotor_t        s5_rotor;
-        rotor_t        s6_rotor;
-        rotor_t        s7_rotor;
-        rotor_t        s8_rotor;
-        logic [1:0]    s4_quadrant;
-        logic [1:0]    s5_quadrant;
-        logic [1:0]    s6_quadrant;
-        logic [1:0]    s7_quadrant;
-        logic [1:0]    s8_quadrant;
-        logic [9:3][23:0] sample_pipe;
-        logic signed [12:0] s9_cos;
-        logic signed [12:0] s9_sin;
+        logic [15:0]         s3_theta;
+        rotor_t [10:1]       rotor;          // after iteration i
+        logic [10:1][1:0]    quadrant;
+        logic [14:3][23:0]   sample_pipe;
+        logic signed [12:0]  last_cos;
+        logic signed [12:0]  last_sin;
 
         // partial products, cos and sin split at bit 7
-        logic signed [19:0] s10_ic_low;
-        logic signed [17:0] s10_ic_high;
-        logic signed [19:0] s10_qs_low;
-        logic signed [17:0] s10_qs_high;
-        logic signed [19:0] s10_qc_low;
-        logic signed [17:0] s10_qc_high;
-        logic signed [19:0] s10_is_low;
-        logic signed [17:0] s10_is_high;
+        logic signed [19:0] product_ic_low;
+        logic signed [17:0] product_ic_high;
+        logic signed [19:0] product_qs_low;
+        logic signed [17:0] product_qs_high;
+        logic signed [19:0] product_qc_low;
+        logic signed [17:0] product_qc_high;
+        logic signed [19:0] product_is_low;
+        logic signed [17:0] product_is_high;
 
         // The lane keeps its own copy of both panel corrections, loaded one
         // cycle after the distribution register.
@@ -164,27 +156,24 @@ module slice_derot
         end
 
         always_ff @(posedge clk) begin
-            sample_pipe <= {sample_pipe[8:3], s2_sample};
+            sample_pipe <= {sample_pipe[13:3], s2_sample};
         end
 
         // Theta[13:0] is a positive angle below 90 degrees, so the first
-        // iteration always turns forward and leaves x = y = 1243.
+        // iteration always turns forward and leaves x = y = 1243. The others
+        // take a stage each, because the sign of z steers both adds of x and y.
         always_ff @(posedge clk) begin
             rotor_t start;
             start       = '{x: CORDIC_START, y: CORDIC_START, z: {~s3_theta[13], s3_theta[12:0]}};
-            s4_rotor    <= rotate(rotate(start, 1), 2);
-            s4_quadrant <= s3_theta[15:14];
+            rotor[1]    <= rotate(start, 1);
+            quadrant[1] <= s3_theta[15:14];
         end
 
-        always_ff @(posedge clk) begin
-            s5_rotor    <= rotate(rotate(s4_rotor, 3), 4);
-            s6_rotor    <= rotate(rotate(s5_rotor, 5), 6);
-            s7_rotor    <= rotate(rotate(s6_rotor, 7), 8);
-            s8_rotor    <= rotate(rotate(s7_rotor, 9), 10);
-            s5_quadrant <= s4_quadrant;
-            s6_quadrant <= s5_quadrant;
-            s7_quadrant <= s6_quadrant;
-            s8_quadrant <= s7_quadrant;
+        for (genvar i = 2; i <= 10; i++) begin : g_iteration
+            always_ff @(posedge clk) begin
+                rotor[i]    <= rotate(rotor[i - 1], i);
+                quadrant[i] <= quadrant[i - 1];
+            end
         end
 
         always_ff @(posedge clk) begin
@@ -193,9 +182,9 @@ module slice_derot
             logic signed [12:0] x_last;
             logic signed [12:0] y_last;
             logic signed [13:0] z;
-            x = s8_rotor.x;
-            y = s8_rotor.y;
-            z = s8_rotor.z;
+            x = rotor[10].x;
+            y = rotor[10].y;
+            z = rotor[10].z;
             if (z >= 0) begin
                 x_last = x - (y >>> 11);
                 y_last = y + (x >>> 11);
@@ -203,22 +192,22 @@ module slice_derot
                 x_last = x + (y >>> 11);
                 y_last = y - (x >>> 11);
             end
-            case (s8_quadrant)
+            case (quadrant[10])
                 2'd0: begin
-                    s9_cos <= x_last;
-                    s9_sin <= y_last;
+                    last_cos <= x_last;
+                    last_sin <= y_last;
                 end
                 2'd1: begin
-                    s9_cos <= -y_last;
-                    s9_sin <= x_last;
+                    last_cos <= -y_last;
+                    last_sin <= x_last;
                 end
                 2'd2: begin
-                    s9_cos <= -x_last;
-                    s9_sin <= -y_last;
+                    last_cos <= -x_last;
+                    last_sin <= -y_last;
                 end
                 default: begin
-                    s9_cos <= y_last;
-                    s9_sin <= -x_last;
+                    last_cos <= y_last;
+                    last_sin <= -x_last;
                 end
             endcase
         end
@@ -231,31 +220,31 @@ module slice_derot
         logic signed [7:0]  sin_low;
         logic signed [5:0]  sin_high;
 
-        assign sample_i = sample_pipe[9][11:0];
-        assign sample_q = sample_pipe[9][23:12];
-        assign cos_low  = {1'b0, s9_cos[6:0]};
-        assign cos_high = s9_cos[12:7];
-        assign sin_low  = {1'b0, s9_sin[6:0]};
-        assign sin_high = s9_sin[12:7];
+        assign sample_i = sample_pipe[14][11:0];
+        assign sample_q = sample_pipe[14][23:12];
+        assign cos_low  = {1'b0, last_cos[6:0]};
+        assign cos_high = last_cos[12:7];
+        assign sin_low  = {1'b0, last_sin[6:0]};
+        assign sin_high = last_sin[12:7];
 
         always_ff @(posedge clk) begin
-            s10_ic_low  <= sample_i * cos_low;
-            s10_ic_high <= sample_i * cos_high;
-            s10_qs_low  <= sample_q * sin_low;
-            s10_qs_high <= sample_q * sin_high;
-            s10_qc_low  <= sample_q * cos_low;
-            s10_qc_high <= sample_q * cos_high;
-            s10_is_low  <= sample_i * sin_low;
-            s10_is_high <= sample_i * sin_high;
+            product_ic_low  <= sample_i * cos_low;
+            product_ic_high <= sample_i * cos_high;
+            product_qs_low  <= sample_q * sin_low;
+            product_qs_high <= sample_q * sin_high;
+            product_qc_low  <= sample_q * cos_low;
+            product_qc_high <= sample_q * cos_high;
+            product_is_low  <= sample_i * sin_low;
+            product_is_high <= sample_i * sin_high;
         end
 
         always_ff @(posedge clk) begin
             logic signed [27:0] sum_i;
             logic signed [27:0] sum_q;
-            sum_i = ((28'(s10_ic_high) + 28'(s10_qs_high)) <<< 7) +
-                    28'(s10_ic_low) + 28'(s10_qs_low) + 28'sd1024;
-            sum_q = ((28'(s10_qc_high) - 28'(s10_is_high)) <<< 7) +
-                    28'(s10_qc_low) - 28'(s10_is_low) + 28'sd1024;
+            sum_i = ((28'(product_ic_high) + 28'(product_qs_high)) <<< 7) +
+                    28'(product_ic_low) + 28'(product_qs_low) + 28'sd1024;
+            sum_q = ((28'(product_qc_high) - 28'(product_is_high)) <<< 7) +
+                    28'(product_qc_low) - 28'(product_is_low) + 28'sd1024;
             dr_data[lane] <= {sat13(sum_q >>> 11), sat13(sum_i >>> 11)};
         end
     end

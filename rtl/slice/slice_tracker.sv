@@ -61,18 +61,12 @@ module slice_tracker
 
     assign unused_ctx = ^tk_ctx;
 
-    // PREVIOUS PILOT PER PORT
-    logic [PORTS-1:0][27:0] previous;
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_previous
-        for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-            always_ff @(posedge clk) begin
-                if (tk_valid && tk_slot == 2'(slot)) begin
-                    previous[slot * LANES + lane] <= tk_h[lane];
-                end
-            end
-        end
-    end
+    // PREVIOUS PILOT PER UNIT
+    // A unit meets the ports of its lane in slot order, so its previous pilot of
+    // the same port is the oldest of the last SLOTS transfers. A queue replaces
+    // the port select that would sit in front of the multipliers.
+    logic [UNITS-1:0][SLOTS-1:0][27:0] previous;
+    logic [UNITS-1:0][SLOTS-1:0][27:0] previous_copy;   // for the cross products
 
     // OPERANDS AND PARTIAL PRODUCTS
     // Products of two 14-bit values are split at bit 7 of the second operand
@@ -84,8 +78,9 @@ module slice_tracker
     logic       s2_last;
     logic [2:0] s2_beam;
 
-    logic [UNITS-1:0] s2_timing_en;
-    logic [UNITS-1:0] s2_count_en;
+    // enables, one copy per figure to keep their load small
+    logic [UNITS-1:0][1:0] s2_timing_en;
+    logic [UNITS-1:0][3:0] s2_count_en;
     logic [UNITS-1:0][16:0] s2_timing_i;
     logic [UNITS-1:0][16:0] s2_timing_q;
     logic [UNITS-1:0][15:0] s2_freq_i;
@@ -114,12 +109,14 @@ module slice_tracker
 
     for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
         logic [1:0]         lane;
-        logic [1:0]         port;
+        logic               port_panel;
         logic               serving;
         logic signed [13:0] h_i;
         logic signed [13:0] h_q;
         logic signed [13:0] p_i;
         logic signed [13:0] p_q;
+        logic signed [13:0] c_i;
+        logic signed [13:0] c_q;
         logic signed [13:0] r_i;
         logic signed [13:0] r_q;
 
@@ -146,21 +143,40 @@ module slice_tracker
         logic [14:0]        s1_energy;
 
         if (LANES == 4) begin : g_four
-            assign lane = {tk_ctx.panel, 1'(unit)};
-            assign port = lane;
+            assign lane       = {tk_ctx.panel, 1'(unit)};
+            assign port_panel = tk_ctx.panel;
         end else if (LANES == 2) begin : g_two
-            assign lane = 2'(unit);
-            assign port = {tk_slot[0], 1'(unit)};
+            assign lane       = 2'(unit);
+            assign port_panel = tk_slot[0];
         end else begin : g_one
-            assign lane = 2'd0;
-            assign port = tk_slot;
+            assign lane       = 2'd0;
+            assign port_panel = tk_slot[1];
         end
 
-        assign serving = (port[1] == tk_ctx.panel);
+        assign serving = (port_panel == tk_ctx.panel);
+
+        if (SLOTS == 1) begin : g_single
+            always_ff @(posedge clk) begin
+                if (tk_valid) begin
+                    previous[unit][0]      <= tk_h[lane];
+                    previous_copy[unit][0] <= tk_h[lane];
+                end
+            end
+        end else begin : g_queue
+            always_ff @(posedge clk) begin
+                if (tk_valid) begin
+                    previous[unit]      <= {tk_h[lane], previous[unit][SLOTS-1:1]};
+                    previous_copy[unit] <= {tk_h[lane], previous_copy[unit][SLOTS-1:1]};
+                end
+            end
+        end
+
         assign h_i     = tk_h[lane][13:0];
         assign h_q     = tk_h[lane][27:14];
-        assign p_i     = previous[port][13:0];
-        assign p_q     = previous[port][27:14];
+        assign p_i     = previous[unit][0][13:0];
+        assign p_q     = previous[unit][0][27:14];
+        assign c_i     = previous_copy[unit][0][13:0];
+        assign c_q     = previous_copy[unit][0][27:14];
         assign r_i     = tk_h1[lane][13:0];
         assign r_q     = tk_h1[lane][27:14];
 
@@ -168,26 +184,26 @@ module slice_tracker
             if (!rst_n) begin
                 s1_timing_en       <= 1'b0;
                 s1_count_en        <= 1'b0;
-                s2_timing_en[unit] <= 1'b0;
-                s2_count_en[unit]  <= 1'b0;
+                s2_timing_en[unit] <= '0;
+                s2_count_en[unit]  <= '0;
             end else begin
                 s1_timing_en       <= tk_valid && tk_ctx.owned && serving &&
                                       (tk_ctx.pilot_in_group != 5'd0);
                 s1_count_en        <= tk_valid && tk_ctx.owned && serving && (tk_count != 2'd0);
-                s2_timing_en[unit] <= s1_timing_en;
-                s2_count_en[unit]  <= s1_count_en;
+                s2_timing_en[unit] <= {2{s1_timing_en}};
+                s2_count_en[unit]  <= {4{s1_count_en}};
             end
         end
 
         always_ff @(posedge clk) begin
             s1_hp_ii_low  <= h_i * $signed({1'b0, p_i[6:0]});
             s1_hp_qq_low  <= h_q * $signed({1'b0, p_q[6:0]});
-            s1_hp_qi_low  <= h_q * $signed({1'b0, p_i[6:0]});
-            s1_hp_iq_low  <= h_i * $signed({1'b0, p_q[6:0]});
+            s1_hp_qi_low  <= h_q * $signed({1'b0, c_i[6:0]});
+            s1_hp_iq_low  <= h_i * $signed({1'b0, c_q[6:0]});
             s1_hp_ii_high <= h_i * $signed(p_i[13:7]);
             s1_hp_qq_high <= h_q * $signed(p_q[13:7]);
-            s1_hp_qi_high <= h_q * $signed(p_i[13:7]);
-            s1_hp_iq_high <= h_i * $signed(p_q[13:7]);
+            s1_hp_qi_high <= h_q * $signed(c_i[13:7]);
+            s1_hp_iq_high <= h_i * $signed(c_q[13:7]);
 
             s1_hr_ii_low  <= h_i * $signed({1'b0, r_i[6:0]});
             s1_hr_qq_low  <= h_q * $signed({1'b0, r_q[6:0]});
@@ -227,37 +243,78 @@ module slice_tracker
         end
     end
 
+    // PAIR SUMS
+    // The two units' terms are added a stage ahead of the accumulators, and the
+    // beam is decoded to one-hot there, so the accumulate is a select and one add.
+    figures_t [1:0]   unit_term;
+    figures_t         pair;
+    logic             s3_last;
+    logic [BEAMS-1:0] s3_select;
+
+    always_comb begin
+        unit_term = '0;
+        for (int unit = 0; unit < UNITS; unit++) begin
+            if (s2_timing_en[unit][0]) begin
+                unit_term[unit].timing_i = ACC_W'($signed(s2_timing_i[unit]));
+            end
+            if (s2_timing_en[unit][1]) begin
+                unit_term[unit].timing_q = ACC_W'($signed(s2_timing_q[unit]));
+            end
+            if (s2_count_en[unit][0]) begin
+                unit_term[unit].freq_i = ACC_W'($signed(s2_freq_i[unit]));
+            end
+            if (s2_count_en[unit][1]) begin
+                unit_term[unit].freq_q = ACC_W'($signed(s2_freq_q[unit]));
+            end
+            if (s2_count_en[unit][2]) begin
+                unit_term[unit].doppler = ACC_W'(s2_doppler[unit]);
+            end
+            if (s2_count_en[unit][3]) begin
+                unit_term[unit].energy = ACC_W'(s2_energy[unit]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair.timing_i <= unit_term[0].timing_i + unit_term[1].timing_i;
+        pair.timing_q <= unit_term[0].timing_q + unit_term[1].timing_q;
+        pair.freq_i   <= unit_term[0].freq_i + unit_term[1].freq_i;
+        pair.freq_q   <= unit_term[0].freq_q + unit_term[1].freq_q;
+        pair.doppler  <= unit_term[0].doppler + unit_term[1].doppler;
+        pair.energy   <= unit_term[0].energy + unit_term[1].energy;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s3_last   <= 1'b0;
+            s3_select <= '0;
+        end else begin
+            s3_last <= s2_last;
+            for (int beam = 0; beam < BEAMS; beam++) begin
+                s3_select[beam] <= s2_valid && s2_beam == 3'(beam);
+            end
+        end
+    end
+
     // ACCUMULATION
     // One adder set serves all beams, since a transfer carries a single beam.
-    figures_t [1:0]       unit_term;
     figures_t             current;
     figures_t             updated;
     figures_t [BEAMS-1:0] acc;
 
     always_comb begin
-        unit_term = '0;
-        for (int unit = 0; unit < UNITS; unit++) begin
-            if (s2_timing_en[unit]) begin
-                unit_term[unit].timing_i = ACC_W'($signed(s2_timing_i[unit]));
-                unit_term[unit].timing_q = ACC_W'($signed(s2_timing_q[unit]));
-            end
-            if (s2_count_en[unit]) begin
-                unit_term[unit].freq_i  = ACC_W'($signed(s2_freq_i[unit]));
-                unit_term[unit].freq_q  = ACC_W'($signed(s2_freq_q[unit]));
-                unit_term[unit].doppler = ACC_W'(s2_doppler[unit]);
-                unit_term[unit].energy  = ACC_W'(s2_energy[unit]);
-            end
+        current = '0;
+        for (int beam = 0; beam < BEAMS; beam++) begin
+            current = current | (acc[beam] & {$bits(figures_t){s3_select[beam]}});
         end
     end
 
-    assign current = acc[s2_beam];
-
-    assign updated.timing_i = current.timing_i + unit_term[0].timing_i + unit_term[1].timing_i;
-    assign updated.timing_q = current.timing_q + unit_term[0].timing_q + unit_term[1].timing_q;
-    assign updated.freq_i   = current.freq_i + unit_term[0].freq_i + unit_term[1].freq_i;
-    assign updated.freq_q   = current.freq_q + unit_term[0].freq_q + unit_term[1].freq_q;
-    assign updated.doppler  = current.doppler + unit_term[0].doppler + unit_term[1].doppler;
-    assign updated.energy   = current.energy + unit_term[0].energy + unit_term[1].energy;
+    assign updated.timing_i = current.timing_i + pair.timing_i;
+    assign updated.timing_q = current.timing_q + pair.timing_q;
+    assign updated.freq_i   = current.freq_i + pair.freq_i;
+    assign updated.freq_q   = current.freq_q + pair.freq_q;
+    assign updated.doppler  = current.doppler + pair.doppler;
+    assign updated.energy   = current.energy + pair.energy;
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
         logic     acc_clk;
@@ -265,7 +322,7 @@ module slice_tracker
 
         clock_gate u_cg_acc (
             .clk         (clk),
-            .enable      ((s2_valid && s2_beam == 3'(beam)) || sym_start || !rst_n),
+            .enable      (s3_select[beam] || sym_start || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (acc_clk)
         );
@@ -285,7 +342,7 @@ module slice_tracker
         if (!rst_n || sym_start) begin
             tracker_done <= 1'b0;
         end else begin
-            tracker_done <= s2_last;
+            tracker_done <= s3_last;
         end
     end
 
