@@ -62,7 +62,7 @@ synth: $(SLICE_DIR)/synth/pdcch_slice.v $(TOP_DIR)/synth/pdcch_top.v
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$(1)/orfs PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	MEMORY_LEFS='$(MEMORY_LEFS)' MEMORY_LIBS='$(MEMORY_LIBS)' SLICE_VIEWS=$(PROJECT_ROOT)/$(SLICE_DIR)/views \
+	MEMORY_LEFS='$(MEMORY_LEFS)' MEMORY_LIBS='$(MEMORY_LIBS)' SLICE_VIEW_DIR=$(PROJECT_ROOT)/$(SLICE_DIR)/views \
 	$(ORFS_TOOLS)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 write_def = DB_IN=$(1) DEF_OUT=$(2) $(call pnr_script,flow/scripts/write_def.tcl) > $(2).log 2>&1
@@ -176,20 +176,22 @@ slice-counts: $(SLICE_DIR)/synth/pdcch_slice.v
 
 # FLOORPLAN CHECKS
 check-floorplan: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
-	for level in pdcch_slice pdcch_top ; do \
+	@for level in pdcch_slice pdcch_top ; do \
 	  LEVEL=$$level DB_IN=$(BUILD)/$$level/place.odb CONFIG=flow/$$level/config.mk \
 	  $(call pnr_script,scripts/check_floorplan.tcl) || exit 1 ; \
 	done
 
 # The checker must fail on a slice whose memory is turned and whose routing reaches M7.
 check-floorplan-selftest: $(SLICE_DIR)/place.odb
-	LEVEL=pdcch_slice DB_IN=$(SLICE_DIR)/place.odb CONFIG=tests/cases/check_floorplan/bad_slice_config.mk \
+	@sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' flow/pdcch_slice/config.mk > $(SLICE_DIR)/bad_config.mk
+	@LEVEL=pdcch_slice DB_IN=$(SLICE_DIR)/place.odb CONFIG=$(SLICE_DIR)/bad_config.mk \
 	  CHECK_EDIT=tests/cases/check_floorplan/turn_memory.tcl \
 	  $(call pnr_script,scripts/check_floorplan.tcl) > $(SLICE_DIR)/check_selftest.log 2>&1 ; \
-	status=$$? ; cat $(SLICE_DIR)/check_selftest.log ; \
+	status=$$? ; grep "^missed" $(SLICE_DIR)/check_selftest.log ; \
 	if [ $$status -eq 0 ] ; then echo "check_floorplan passed a bad floorplan" ; exit 1 ; fi ; \
 	grep -q "^missed.* macro_orientation_misses" $(SLICE_DIR)/check_selftest.log && \
-	  grep -q "^missed.* max_routing_layer" $(SLICE_DIR)/check_selftest.log
+	  grep -q "^missed.* max_routing_layer" $(SLICE_DIR)/check_selftest.log && \
+	  echo "check_floorplan failed the bad floorplan, as it must"
 
 # LANE COUNTS
 # The bench at one, two and four lanes against the specification's throughput, and the refusal of three.

@@ -1,0 +1,45 @@
+export DESIGN_NAME = pdcch_slice
+export DESIGN_NICKNAME = pdcch_slice
+export PLATFORM = asap7
+
+# INPUTS
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pdcch_slice_func.sdc
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export FLOW_SCAN_ENABLE_FREE = 1
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/slice_supply_pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.75
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk 8 0
+export SCAN_EXCLUDE = sync
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CONSTRAINTS_AFTER_CTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,133 @@
+# SCAN STITCHING
+# Chains are cut from the placed scan flops of each clock: bands from north to south with equal counts,
+# then a serpentine through rows of each band. SCAN_CHAINS holds {clock port, chains, first port index} triples.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set row_height [expr {5.0 * $units}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The port at the root of a clock pin's net, through gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set mterm [[$iterm getMTerm] getName]
+        if {$mterm in {CLK A}} {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc net_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitching: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan flops by clock port, with their placed centres.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "scan stitching: no clock port found for [$inst getName]"
+  }
+  set box [$inst getBBox]
+  dict lappend flops $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach {clock count first} $::env(SCAN_CHAINS) {
+  if {![dict exists $flops $clock]} {
+    error "scan stitching: no scan flops on clock $clock"
+  }
+  set members [lsort -integer -decreasing -index 2 [dict get $flops $clock]]
+  set total [llength $members]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set band [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set rows {}
+    foreach flop $band {
+      dict lappend rows [expr {int([lindex $flop 2] / $row_height)}] $flop
+    }
+    set order {}
+    set westward 0
+    foreach row [lsort -integer -decreasing [dict keys $rows]] {
+      set sorted [lsort -integer -index 1 [dict get $rows $row]]
+      if {$westward} {
+        set sorted [lreverse $sorted]
+      }
+      lappend order {*}$sorted
+      set westward [expr {!$westward}]
+    }
+
+    set index [expr {$first + $chain}]
+    set net [net_of_port $block "scan_in\[$index\]"]
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+    }
+
+    # The scan output leaves its tie cell for the chain's last flop.
+    set port [$block findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL"} {
+      error "scan stitching: no port scan_out\[$index\]"
+    }
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+      $port disconnect
+      set driver [driver_of $old]
+      if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 &&
+          [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $old
+      }
+    }
+    $port connect $net
+    puts "scan chain $index on $clock: [llength $order] flops"
+  }
+}

@@ -1,0 +1,3 @@
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+source $::env(FLOW_SCRIPTS)/top_pins.tcl
+source $::env(FLOW_SCRIPTS)/top_regions.tcl

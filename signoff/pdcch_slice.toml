@@ -1,0 +1,47 @@
+include = "signoff/pdcch_slice.limits.toml"
+design = "designs/pdcch_slice.json"
+
+[files]
+synth = "build/pdcch_slice/synth/pdcch_slice.v"
+def = "build/pdcch_slice/final.def"
+gds = "build/pdcch_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Port budgets of the slice: 40% of the period inside it, as constraints/pdcch_slice_budgets.sdc writes them.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4068]
+output_ns = [0.0, 0.4068]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdcch_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched after global placement"
