@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts route views counts slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: all synth floorplan place cts route views counts timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -162,6 +162,24 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.stamp
 	$(call view_recipe,fast,FF)
 
 views: $(SLICE_DIR)/views/pdcch_slice.lef
+
+# PLACED TIMING
+# Worst setup paths of a placed level at the slow corner, with its functional SDC and parasitics
+# estimated from placement. The top reads the slice through its slow timing view.
+timing_recipe = TIMING_LIBS="$(2)" DB_IN=$(BUILD)/$(1)/$(3).odb TIMING_SDC=$(4) \
+	TIMING_OUT=$(BUILD)/$(1)/$(3)_timing.txt FLOW_HOME=$(FLOW_HOME) \
+	$(call pnr_script,flow/scripts/report_timing.tcl) > $(BUILD)/$(1)/$(3)_timing.log 2>&1 || \
+	{ tail -20 $(BUILD)/$(1)/$(3)_timing.log ; exit 1 ; }
+
+timing-slice: $(SLICE_DIR)/place.odb
+	@$(call timing_recipe,pdcch_slice,$(call corner_libs,SS),place,$(firstword $(SLICE_SDC)))
+	@echo pdcch_slice ; head -3 $(SLICE_DIR)/place_timing.txt
+
+timing-top: $(TOP_DIR)/place.odb
+	@$(call timing_recipe,pdcch_top,$(call corner_libs,SS) $(SLICE_DIR)/views/pdcch_slice_slow.lib,place,$(TOP_SDC))
+	@echo pdcch_top ; head -3 $(TOP_DIR)/place_timing.txt
+
+timing-place: timing-slice timing-top
 
 # CELL COUNTS
 counts: $(SLICE_DIR)/synth/pdcch_slice.v $(TOP_DIR)/synth/pdcch_top.v
