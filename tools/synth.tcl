@@ -55,4 +55,5 @@ synthesize -effort medium
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt
 report_checks -path_count 20 > $report_dir/synth_paths.txt
+report_checks -path_count 100000 -format end -digits 1 > $report_dir/synth_endpoints.txt
 write_netlist -flat -paths $netlist
