@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts route views counts timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: all synth floorplan place cts route views counts synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -162,6 +162,17 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.stamp
 	$(call view_recipe,fast,FF)
 
 views: $(SLICE_DIR)/views/pdcch_slice.lef
+
+# CPE COMBINER AT SS
+# The round trip's spine stages synthesized alone, with the worst slack of each stage.
+CPE_SOURCES = rtl/common/pdcch_pkg.sv rtl/common/clock_gate.sv rtl/spine/spine_cpe_cordic.sv rtl/spine/spine_cpe.sv
+
+synth-cpe:
+	@mkdir -p $(BUILD)/spine_cpe
+	@$(call synthesize,spine_cpe,$(CPE_SOURCES),constraints/spine_cpe_unit.sdc,$(BUILD)/spine_cpe/spine_cpe.v,,,) \
+	  > $(BUILD)/spine_cpe/synth.log 2>&1 || { tail -20 $(BUILD)/spine_cpe/synth.log ; exit 1 ; }
+	@head -4 $(BUILD)/spine_cpe/synth_results.txt
+	@python3 scripts/stage_slack.py $(BUILD)/spine_cpe/synth_endpoints.txt | tee $(BUILD)/spine_cpe/stage_slack.txt
 
 # PLACED TIMING
 # Worst setup paths of a placed level at the slow corner, with its functional SDC and parasitics
