@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts route views counts synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: all synth floorplan place cts route views counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -99,8 +99,9 @@ $(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth/pdcch_slice.v FORCE
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
 	$(call floorplan_recipe,pdcch_slice,$(firstword $(SLICE_SDC)))
 
+# The floorplan step clears the flow's results, so placement is redone whenever the floorplan is.
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.odb flow/scripts/scan_stitch.tcl,)
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_DIR)/floorplan.stamp flow/scripts/scan_stitch.tcl,)
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.stamp
 	$(call place_recipe,pdcch_slice)
@@ -112,15 +113,17 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call floorplan_recipe,pdcch_top,$(TOP_SDC))
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb flow/scripts/scan_stitch.tcl,)
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.stamp flow/scripts/scan_stitch.tcl,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call place_recipe,pdcch_top)
 
+LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl)
+
 # $(call later_stage,LEVEL,STAGE,FLOW_TARGET,RESULT)
 define later_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk flow/scripts/post_cts.tcl,)
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk $(LATER_STAGE_SCRIPTS),)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
@@ -191,6 +194,26 @@ timing-top: $(TOP_DIR)/place.odb
 	@echo pdcch_top ; head -3 $(TOP_DIR)/place_timing.txt
 
 timing-place: timing-slice timing-top
+
+# FOUR-STATE RUNS
+# Every testbench case in the four-state simulator, which also judges the RTL's assertions during reset.
+sim-four-state:
+	@OUT=$(BUILD)/four_state SIMULATE='$(SIM_RUN)' bash tests/four_state/run_cases.sh
+
+# LAYOUT PICTURES
+# Pictures come from the open viewer, which reads the DEF with the kit's and the memories' LEFs.
+PICTURE_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
+PICTURE_STAGE ?= place
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(BUILD)/$(1)/$(PICTURE_STAGE).def \
+	PICTURE_RESOLUTION=$(2) PICTURE_PNG=$(BUILD)/$(1)/$(PICTURE_STAGE).png \
+	openroad -no_splash -exit flow/scripts/save_image.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+	{ tail -20 $(BUILD)/$(1)/picture.log ; exit 1 ; }
+
+pictures:
+	@$(call picture,pdcch_slice,0.25,)
+	@$(call picture,pdcch_top,0.5,$(SLICE_DIR)/views/pdcch_slice.lef)
+	@ls -l $(BUILD)/pdcch_slice/$(PICTURE_STAGE).png $(BUILD)/pdcch_top/$(PICTURE_STAGE).png
 
 # CELL COUNTS
 counts: $(SLICE_DIR)/synth/pdcch_slice.v $(TOP_DIR)/synth/pdcch_top.v
