@@ -181,7 +181,9 @@ their plusargs.
      - Each slice holds one pending command and switches at its next pilot
        pass. ``beam_ready`` stays low until every slice has taken the pending
        command.
-     - ``+case=commit`` (an early command with a changed panel map).
+     - ``+case=commit`` (an early command with a changed panel map);
+       ``+case=durations`` and ``+case=edges`` with the RTL assertion
+       ``a_one_pending`` (a slice is never sent a second pending command).
    * - R2-5
      - An APB reset during a waiting commit loaded reset values into the core.
      - serious

@@ -306,8 +306,10 @@ The spine releases the round trip of a symbol when every active carrier's sums
 have arrived, or when ``CPE_TIMEOUT`` cycles have passed since every slice
 started the symbol. The spine sees a slice start a symbol when its ``sym_ready``
 rises again after the command was forwarded. Because the timer starts only once
-every slice has started, a correction never reaches a slice before that slice
-has started its symbol. Sums and reports with a tag other than the open symbol's are dropped.
+every slice has started, a release by the timeout never sends a correction to a
+slice that has not started its symbol. A release by arrival can reach a slice
+that has no active carrier in the symbol, or has not started it yet; such a
+slice is not waiting and ignores the correction. Sums and reports with a tag other than the open symbol's are dropped.
 The loop update starts eight cycles after the later of the release and the
 moment every slice has started the released symbol, so that a slice still in the
 previous symbol keeps the beam state it waits for. The new beam state goes to all
