@@ -286,6 +286,7 @@ module pdcch_slice
     logic [LANES-1:0][27:0] tk_h;
     logic [LANES-1:0][27:0] tk_h1;
     logic [1:0]             tk_count;
+    logic [1:0][31:0]       tk_freq;
 
     slice_chest u_chest (
         .clk            (clk),
@@ -316,6 +317,7 @@ module pdcch_slice
         .tk_h           (tk_h),
         .tk_h1          (tk_h1),
         .tk_count       (tk_count),
+        .tk_freq        (tk_freq),
         .sums_done      (sums_done),
         .sums           (sums),
         .noise_done     (noise_done),
@@ -355,6 +357,7 @@ module pdcch_slice
         .tk_h         (tk_h),
         .tk_h1        (tk_h1),
         .tk_count     (tk_count),
+        .tk_freq      (tk_freq),
         .tracker_done (tracker_done),
         .report_go    (report_go),
         .trk_valid    (trk_valid),

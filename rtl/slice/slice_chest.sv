@@ -48,6 +48,7 @@ module slice_chest
     output logic [LANES-1:0][27:0]       tk_h,
     output logic [LANES-1:0][27:0]       tk_h1,
     output logic [1:0]                   tk_count,
+    output logic [1:0][31:0]             tk_freq,
 
     // SUMS TO CONTROL
     output logic                         sums_done,
@@ -129,6 +130,48 @@ module slice_chest
         endcase
     endfunction
 
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
+        end
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b,
+                                         input logic [31:0] c, input logic [31:0] d,
+                                         input logic carry_in);
+        logic [1:0][31:0] first;
+        logic [1:0][31:0] second;
+        first = compress(a, b, c);
+        second = compress(first[0], first[1], d);
+        return prefix_add(second[0], second[1], carry_in);
+    endfunction
+
     // STAGE 0: LEAST SQUARES
     logic                     last_slot_0;
     logic                     serving_0;
@@ -150,10 +193,10 @@ module slice_chest
             value_t d_q;
             d_i = 14'($signed(dr_data[lane_of(e, dr_ctx.panel)][12:0]));
             d_q = 14'($signed(dr_data[lane_of(e, dr_ctx.panel)][25:13]));
-            h_0[e] = {(d_q ^ {14{pilot_bits[0]}}) + (d_i ^ {14{!pilot_bits[1]}})
-                          + 14'(pilot_bits[0]) + 14'(!pilot_bits[1]),
-                      (d_i ^ {14{pilot_bits[0]}}) + (d_q ^ {14{pilot_bits[1]}})
-                          + 14'(pilot_bits[0]) + 14'(pilot_bits[1])};
+            h_0[e] = {14'(sum4(32'(d_q ^ {14{pilot_bits[0]}}), 32'(d_i ^ {14{!pilot_bits[1]}}),
+                               32'(!pilot_bits[1]), 32'd0, pilot_bits[0])),
+                      14'(sum4(32'(d_i ^ {14{pilot_bits[0]}}), 32'(d_q ^ {14{pilot_bits[1]}}),
+                               32'(pilot_bits[1]), 32'd0, pilot_bits[0]))};
         end
     end
 
@@ -190,7 +233,7 @@ module slice_chest
     logic [1:0]          slot_1;
     re_ctx_t             ctx_1;
     logic [NQ-1:0][27:0] h_1;
-    logic [2:0][4:0]     weight_2;
+    logic [3:0][2:0][4:0] weight_2;         // one copy per lane and component
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -205,8 +248,8 @@ module slice_chest
         slot_1    <= dr_slot;
         ctx_1     <= dr_ctx;
         h_1       <= h_0;
-        weight_2  <= filter_weights(cur_beam[ctx_1.beam].cls,
-                                    count_of(count, ctx_1.carrier, ctx_1.owned, ctx_1.coreset));
+        weight_2  <= {4{filter_weights(cur_beam[ctx_1.beam].cls,
+                                    count_of(count, ctx_1.carrier, ctx_1.owned, ctx_1.coreset))}};
     end
 
     // SMOOTHER
@@ -419,6 +462,8 @@ module slice_chest
     end
 
     // CPE SUMS
+    logic [NQ-1:0][31:0] cpe_terms;
+
     slice_chest_cpe #(
         .NQ (NQ)
     ) u_cpe (
@@ -432,6 +477,7 @@ module slice_chest
         .pass_end  (ctx_4.pass_last && slot_4 == LAST_SLOT),
         .h         (h_4),
         .h1        (h1_4),
+        .terms     (cpe_terms),
         .sums_done (sums_done),
         .sums      (sums)
     );
@@ -453,6 +499,14 @@ module slice_chest
         for (int e = 0; e < NQ; e++) begin
             tk_h[lane_of(e, ctx_4.panel)] = tk_h_4[e];
             tk_h1[lane_of(e, ctx_4.panel)] = h1_4[e];
+        end
+    end
+
+    // The tracker takes the CPE terms as its frequency figure.
+    always_comb begin
+        tk_freq = '0;
+        for (int e = 0; e < NQ; e++) begin
+            tk_freq[e] = cpe_terms[e];
         end
     end
 

@@ -23,23 +23,55 @@ module slice_chest_counts
         logic [3:0] groups;
     } history_tag_t;
 
-    logic                             start_d1;
-    logic                             start_d2;
-    logic [1:0][CORESETS-1:0]         owns;
-    logic [1:0][CORESETS-1:0]         owns_now;
-    logic [1:0][CORESETS-1:0]         ends_now;
-    history_tag_t [1:0][CORESETS-1:0] tag;
-    history_tag_t [1:0][CORESETS-1:0] tag_now;
+    logic                                    start_d1;
+    logic                                    start_d2;
+    logic                                    start_d3;
+    logic [1:0][CORESETS-1:0][MAX_GROUPS-1:0] span;
+    logic [1:0][CORESETS-1:0]                ends;
+    logic [1:0][CORESETS-1:0]                owns;
+    logic [1:0][CORESETS-1:0]                owns_now;
+    history_tag_t [1:0][CORESETS-1:0]        tag;
+    history_tag_t [1:0][CORESETS-1:0]        tag_now;
 
-    // The symbol's configuration is read one and two cycles after sym_start,
-    // when it is certain to have settled. The first RE comes much later.
+    // The symbol's configuration is read one cycle after sym_start, when it is
+    // certain to have settled, and ownership follows over two more cycles. The
+    // first RE comes much later.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             start_d1 <= 1'b0;
             start_d2 <= 1'b0;
+            start_d3 <= 1'b0;
         end else begin
             start_d1 <= sym_start;
             start_d2 <= start_d1;
+            start_d3 <= start_d2;
+        end
+    end
+
+    // GROUP SPANS
+    always_ff @(posedge clk) begin
+        if (start_d1) begin
+            for (int c = 0; c < 2; c++) begin
+                for (int j = 0; j < CORESETS; j++) begin
+                    logic [3:0] first;
+                    logic [3:0] start;
+                    logic       covers;
+                    logic [4:0] span_end;
+                    logic [4:0] symbol_end;
+                    first = cur_setup[c].coreset[j].first;
+                    start = cur_setup[c].coreset[j].start;
+                    symbol_end = 5'(first) + 5'(cur_setup[c].coreset[j].duration);
+                    covers = cur_active[c] && cur_setup[c].coreset[j].enable
+                             && cur_setup[c].coreset[j].duration != 2'd0
+                             && symbol >= first && 5'(symbol) < symbol_end;
+                    span_end = 5'(start) + 5'(cur_setup[c].coreset[j].groups);
+                    for (int g = 0; g < MAX_GROUPS; g++) begin
+                        span[c][j][g] <= covers && 4'(g) >= start && 5'(g) < span_end
+                                         && 4'(g) < cur_setup[c].carrier.groups;
+                    end
+                    ends[c][j] <= 5'(symbol) == symbol_end - 5'd1;
+                end
+            end
         end
     end
 
@@ -49,26 +81,13 @@ module slice_chest_counts
             logic [MAX_GROUPS-1:0] free;
             free = '1;
             for (int j = 0; j < CORESETS; j++) begin
-                coreset_cfg_t          cfg;
-                logic                  covers;
-                logic [MAX_GROUPS-1:0] span;
-                logic [4:0]            span_end;
-                logic [4:0]            symbol_end;
-                cfg = cur_setup[c].coreset[j];
-                symbol_end = 5'(cfg.first) + 5'(cfg.duration);
-                covers = cfg.enable && cfg.duration != 2'd0
-                         && symbol >= cfg.first && 5'(symbol) < symbol_end;
-                span_end = 5'(cfg.start) + 5'(cfg.groups);
-                for (int g = 0; g < MAX_GROUPS; g++) begin
-                    span[g] = 4'(g) >= cfg.start && 5'(g) < span_end
-                              && 4'(g) < cur_setup[c].carrier.groups;
-                end
-                span = covers ? span & free : '0;
-                free = free & ~span;
-                owns_now[c][j] = cur_active[c] && |span;
-                ends_now[c][j] = 5'(symbol) == symbol_end - 5'd1;
-                tag_now[c][j] = '{beam: cfg.beam, panel: panel_map[cfg.beam],
-                                  start: cfg.start, groups: cfg.groups};
+                logic [2:0] beam;
+                beam = cur_setup[c].coreset[j].beam;
+                owns_now[c][j] = |(span[c][j] & free);
+                free = free & ~span[c][j];
+                tag_now[c][j] = '{beam: beam, panel: panel_map[beam],
+                                  start: cur_setup[c].coreset[j].start,
+                                  groups: cur_setup[c].coreset[j].groups};
             end
         end
     end
@@ -77,9 +96,9 @@ module slice_chest_counts
         if (!rst_n) begin
             owns        <= '0;
             last_symbol <= '0;
-        end else if (start_d1) begin
+        end else if (start_d2) begin
             owns        <= owns_now;
-            last_symbol <= owns_now & ends_now;
+            last_symbol <= owns_now & ends;
         end
     end
 
@@ -92,7 +111,7 @@ module slice_chest_counts
                 for (int j = 0; j < CORESETS; j++) begin
                     if (sym_start && enable_changed[c][j]) begin
                         count[c][j] <= 2'd0;
-                    end else if (start_d2 && owns[c][j] && tag_now[c][j] != tag[c][j]) begin
+                    end else if (start_d3 && owns[c][j] && tag_now[c][j] != tag[c][j]) begin
                         count[c][j] <= 2'd0;
                     end else if (full_pass_done && last_symbol[c][j] && count[c][j] != 2'd2) begin
                         count[c][j] <= count[c][j] + 2'd1;
@@ -107,7 +126,7 @@ module slice_chest_counts
 
     clock_gate u_tag_gate (
         .clk         (clk),
-        .enable      (start_d2 || !rst_n),
+        .enable      (start_d3 || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (tag_clk)
     );

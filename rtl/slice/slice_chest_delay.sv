@@ -272,20 +272,80 @@ module slice_chest_delay
 
     typedef logic signed [13:0] value_t;
 
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
+        end
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    // The weighted pair is three operands chosen by the weights, plus 2 for rounding.
     function automatic value_t blend(input blend_t weights, input value_t a, input value_t b);
-        logic signed [16:0] wide_a;
-        logic signed [16:0] wide_b;
+        logic [31:0]        wide_a;
+        logic [31:0]        wide_b;
+        logic [31:0]        first;
+        logic [31:0]        second;
+        logic [31:0]        third;
+        logic [1:0][31:0]   partial;
         logic signed [16:0] sum;
-        wide_a = 17'(a);
-        wide_b = 17'(b);
+        wide_a = 32'(a);
+        wide_b = 32'(b);
         case (weights)
-            W40:     sum = wide_a * 17'sd4;
-            W31:     sum = wide_a * 17'sd2 + wide_a + wide_b;
-            W22:     sum = wide_a * 17'sd2 + wide_b * 17'sd2;
-            W13:     sum = wide_b * 17'sd2 + wide_b + wide_a;
-            default: sum = wide_b * 17'sd4;
+            W40: begin
+                first = wide_a << 2;
+                second = 32'd0;
+                third = 32'd0;
+            end
+            W31: begin
+                first = wide_a << 1;
+                second = wide_a;
+                third = wide_b;
+            end
+            W22: begin
+                first = wide_a << 1;
+                second = wide_b << 1;
+                third = 32'd0;
+            end
+            W13: begin
+                first = wide_b << 1;
+                second = wide_b;
+                third = wide_a;
+            end
+            default: begin
+                first = wide_b << 2;
+                second = 32'd0;
+                third = 32'd0;
+            end
         endcase
-        return value_t'((sum + 17'sd2) >>> 2);
+        partial = compress(first, second, third);
+        partial = compress(partial[0], partial[1], 32'd2);
+        sum = 17'(prefix_add(partial[0], partial[1], 1'b0));
+        return value_t'(sum >>> 2);
     endfunction
 
     // Pilots and the sc 0 of a group's first RB take the next pilot alone, sc 10

@@ -92,10 +92,25 @@ module slice_chest_dmrs (
     logic [10:0]      symbol_count;
     logic [15:0]      carrier_nid;
 
-    // The pending command is set up when the held copy equals it.
-    assign held_matches = done && held_slot == next_slot && held_symbol == next_symbol
-                          && held_nid == next_nid;
-    assign begin_setup = state == IDLE && next_valid && !held_matches;
+    // The pending command is set up when the held copy equals it. The set-up
+    // starts from a registered copy of the comparison, because its start loads
+    // wide registers; ready follows the comparison itself, so a stale copy can
+    // only start a needless set-up.
+    logic held_differs;
+
+    logic held_equal;
+
+    assign held_equal = held_slot == next_slot && held_symbol == next_symbol && held_nid == next_nid;
+    assign held_matches = done && held_equal;
+    assign begin_setup = state == IDLE && next_valid && (!done || held_differs);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_differs <= 1'b1;
+        end else begin
+            held_differs <= !held_equal;
+        end
+    end
 
     // Only the low 14 bits of (14*ns + l + 1)*(2*NID + 1) reach cinit.
     assign symbol_count = 11'(14 * held_slot) + 11'(held_symbol) + 11'd1;

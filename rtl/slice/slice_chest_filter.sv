@@ -10,7 +10,7 @@ module slice_chest_filter #(
     // SMOOTHED PILOTS WITH THEIR HISTORY
     input  logic                smoothed,
     input  logic [NQ-1:0]       port,           // first or second port of the panel
-    input  logic [2:0][4:0]     weight,         // w0, w1 and w2 divided by 4
+    input  logic [3:0][2:0][4:0] weight,        // w0, w1 and w2 divided by 4, per lane and component
     input  logic [NQ-1:0][27:0] hs,
     input  logic [NQ-1:0][27:0] h1,
     input  logic [NQ-1:0][27:0] h2,
@@ -23,6 +23,48 @@ module slice_chest_filter #(
 
     typedef logic signed [13:0] value_t;
     typedef logic signed [19:0] product_t;
+
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
+        end
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b,
+                                         input logic [31:0] c, input logic [31:0] d,
+                                         input logic carry_in);
+        logic [1:0][31:0] first;
+        logic [1:0][31:0] second;
+        first = compress(a, b, c);
+        second = compress(first[0], first[1], d);
+        return prefix_add(second[0], second[1], carry_in);
+    endfunction
 
     // Every table weight is a multiple of 4, so the weights are held divided by 4
     // and the rounding shift is 4 instead of 6, with the same result.
@@ -40,12 +82,12 @@ module slice_chest_filter #(
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < NQ; e++) begin
-            product_i[e][0] <= weigh(weight[0], hs[e][13:0]);
-            product_i[e][1] <= weigh(weight[1], h1[e][13:0]);
-            product_i[e][2] <= weigh(weight[2], h2[e][13:0]);
-            product_q[e][0] <= weigh(weight[0], hs[e][27:14]);
-            product_q[e][1] <= weigh(weight[1], h1[e][27:14]);
-            product_q[e][2] <= weigh(weight[2], h2[e][27:14]);
+            product_i[e][0] <= weigh(weight[2 * e][0], hs[e][13:0]);
+            product_i[e][1] <= weigh(weight[2 * e][1], h1[e][13:0]);
+            product_i[e][2] <= weigh(weight[2 * e][2], h2[e][13:0]);
+            product_q[e][0] <= weigh(weight[2 * e + 1][0], hs[e][27:14]);
+            product_q[e][1] <= weigh(weight[2 * e + 1][1], h1[e][27:14]);
+            product_q[e][2] <= weigh(weight[2 * e + 1][2], h2[e][27:14]);
         end
         port_3 <= port;
     end
@@ -66,8 +108,8 @@ module slice_chest_filter #(
         for (int e = 0; e < NQ; e++) begin
             logic signed [21:0] sum_i;
             logic signed [21:0] sum_q;
-            sum_i = 22'(product_i[e][0]) + 22'(product_i[e][1]) + 22'(product_i[e][2]) + 22'sd8;
-            sum_q = 22'(product_q[e][0]) + 22'(product_q[e][1]) + 22'(product_q[e][2]) + 22'sd8;
+            sum_i = 22'(sum4(32'(product_i[e][0]), 32'(product_i[e][1]), 32'(product_i[e][2]), 32'd8, 1'b0));
+            sum_q = 22'(sum4(32'(product_q[e][0]), 32'(product_q[e][1]), 32'(product_q[e][2]), 32'd8, 1'b0));
             ht[e] = {14'(sum_q >>> 4), 14'(sum_i >>> 4)};
         end
     end

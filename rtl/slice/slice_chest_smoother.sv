@@ -30,10 +30,69 @@ module slice_chest_smoother #(
 
     typedef logic signed [13:0] value_t;
 
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
+        end
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b,
+                                         input logic [31:0] c, input logic [31:0] d,
+                                         input logic carry_in);
+        logic [1:0][31:0] first;
+        logic [1:0][31:0] second;
+        first = compress(a, b, c);
+        second = compress(first[0], first[1], d);
+        return prefix_add(second[0], second[1], carry_in);
+    endfunction
+
+    function automatic logic [31:0] sum8(input logic [7:0][31:0] operand, input logic carry_in);
+        logic [1:0][31:0] a;
+        logic [1:0][31:0] b;
+        logic [1:0][31:0] c;
+        logic [1:0][31:0] d;
+        logic [1:0][31:0] e;
+        logic [1:0][31:0] f;
+        a = compress(operand[0], operand[1], operand[2]);
+        b = compress(operand[3], operand[4], operand[5]);
+        c = compress(a[0], a[1], b[0]);
+        d = compress(b[1], operand[6], operand[7]);
+        e = compress(c[0], c[1], d[0]);
+        f = compress(e[0], e[1], d[1]);
+        return prefix_add(f[0], f[1], carry_in);
+    endfunction
+
     function automatic value_t smooth(input value_t w1, input value_t w2, input value_t w3,
                                       input value_t w4, input value_t fresh);
         logic signed [16:0] sum;
-        sum = 17'(w1) + 17'(w2) * 17'sd2 + 17'(w3) * 17'sd2 + 17'(w4) * 17'sd2 + 17'(fresh) + 17'sd4;
+        sum = 17'(sum8({32'd0, 32'd0, 32'd4, 32'(fresh), 32'(w4) << 1, 32'(w3) << 1,
+                        32'(w2) << 1, 32'(w1)}, 1'b0));
         return value_t'(sum >>> 3);
     endfunction
 
@@ -41,8 +100,8 @@ module slice_chest_smoother #(
     function automatic logic [14:0] distance(input value_t a, input value_t b);
         logic signed [14:0] forward;
         logic signed [14:0] backward;
-        forward = 15'(a) - 15'(b);
-        backward = 15'(b) - 15'(a);
+        forward = 15'(prefix_add(32'(a), ~32'(b), 1'b1));
+        backward = 15'(prefix_add(32'(b), ~32'(a), 1'b1));
         return forward[14] ? backward : forward;
     endfunction
 
@@ -132,8 +191,8 @@ module slice_chest_smoother #(
         for (int e = 0; e < NQ; e++) begin
             logic signed [15:0] total_i;
             logic signed [15:0] total_q;
-            total_i = rb_sum_i[port_2[e]] + 16'(value_t'(hs[e][13:0])) + 16'sd2;
-            total_q = rb_sum_q[port_2[e]] + 16'(value_t'(hs[e][27:14])) + 16'sd2;
+            total_i = 16'(sum4(32'(rb_sum_i[port_2[e]]), 32'(value_t'(hs[e][13:0])), 32'd2, 32'd0, 1'b0));
+            total_q = 16'(sum4(32'(rb_sum_q[port_2[e]]), 32'(value_t'(hs[e][27:14])), 32'd2, 32'd0, 1'b0));
             rb_value[e] = {14'(total_q >>> 2), 14'(total_i >>> 2)};
         end
     end
@@ -144,8 +203,8 @@ module slice_chest_smoother #(
                 rb_sum_i[port_2[e]] <= 16'(value_t'(hs[e][13:0]));
                 rb_sum_q[port_2[e]] <= 16'(value_t'(hs[e][27:14]));
             end else if (smoothed && phase_2 == 2'd1) begin
-                rb_sum_i[port_2[e]] <= rb_sum_i[port_2[e]] + 16'(value_t'(hs[e][13:0])) * 16'sd2;
-                rb_sum_q[port_2[e]] <= rb_sum_q[port_2[e]] + 16'(value_t'(hs[e][27:14])) * 16'sd2;
+                rb_sum_i[port_2[e]] <= 16'(prefix_add(32'(rb_sum_i[port_2[e]]), 32'(value_t'(hs[e][13:0])) << 1, 1'b0));
+                rb_sum_q[port_2[e]] <= 16'(prefix_add(32'(rb_sum_q[port_2[e]]), 32'(value_t'(hs[e][27:14])) << 1, 1'b0));
             end
         end
     end
@@ -159,8 +218,8 @@ module slice_chest_smoother #(
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < NQ; e++) begin
-            noise_term[e] <= 16'(distance(center_i[e], hs[e][13:0]))
-                             + 16'(distance(center_q[e], hs[e][27:14]));
+            noise_term[e] <= 16'(prefix_add(32'(distance(center_i[e], hs[e][13:0])),
+                                            32'(distance(center_q[e], hs[e][27:14])), 1'b0));
         end
         carrier_3 <= carrier_2;
     end
@@ -182,12 +241,8 @@ module slice_chest_smoother #(
         if (!rst_n || sym_start) begin
             noise_sum <= '0;
         end else if (add_3) begin
-            logic [23:0] total;
-            total = noise_sum[carrier_3];
-            for (int e = 0; e < NQ; e++) begin
-                total = total + 24'(noise_term[e]);
-            end
-            noise_sum[carrier_3] <= total;
+            noise_sum[carrier_3] <= 24'(sum4(32'(noise_sum[carrier_3]), 32'(noise_term[0]),
+                                             (NQ == 2) ? 32'(noise_term[NQ-1]) : 32'd0, 32'd0, 1'b0));
         end
     end
 

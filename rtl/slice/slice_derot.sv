@@ -19,7 +19,7 @@ module slice_derot
     output logic [LANES-1:0][25:0] dr_data
 );
 
-    localparam int STAGES = 16;
+    localparam int STAGES = 18;
     localparam logic signed [12:0] CORDIC_START = 13'sd1243;
 
     typedef struct packed {
@@ -45,17 +45,116 @@ module slice_derot
         endcase
     endfunction
 
-    function automatic rotor_t rotate(input rotor_t value, input int i);
-        logic signed [12:0] x;
-        logic signed [12:0] y;
-        logic signed [13:0] z;
-        x = value.x;
-        y = value.y;
-        z = value.z;
-        if (z >= 0) begin
-            return '{x: x - (y >>> i), y: y + (x >>> i), z: z - atan_step(i)};
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
         end
-        return '{x: x + (y >>> i), y: y - (x >>> i), z: z + atan_step(i)};
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b,
+                                         input logic [31:0] c, input logic [31:0] d,
+                                         input logic carry_in);
+        logic [1:0][31:0] first;
+        logic [1:0][31:0] second;
+        first = compress(a, b, c);
+        second = compress(first[0], first[1], d);
+        return prefix_add(second[0], second[1], carry_in);
+    endfunction
+
+    // One iteration. A negative z turns backward, so it adds y and subtracts x
+    // and the angle step; each subtraction is an inverted operand and a carry in.
+    function automatic logic [1:0][12:0] turn(input logic signed [12:0] x, input logic signed [12:0] y,
+                                             input logic back, input int i);
+        logic [31:0] x_shift;
+        logic [31:0] y_shift;
+        x_shift = 32'(x >>> i);
+        y_shift = 32'(y >>> i);
+        return {13'(prefix_add(32'(x), back ? y_shift : ~y_shift, !back)),
+                13'(prefix_add(32'(y), back ? ~x_shift : x_shift, back))};
+    endfunction
+
+    function automatic rotor_t rotate(input rotor_t value, input int i);
+        logic [1:0][12:0] turned;
+        logic [31:0]      angle;
+        logic             back;
+        back = value.z[13];
+        turned = turn(value.x, value.y, back, i);
+        angle = 32'(atan_step(i));
+        return '{x: turned[1], y: turned[0],
+                 z: 14'(prefix_add(32'($signed(value.z)), back ? angle : ~angle, !back))};
+    endfunction
+
+    function automatic logic signed [12:0] negate(input logic signed [12:0] value);
+        return 13'(prefix_add(~32'(value), 32'd0, 1'b1));
+    endfunction
+
+    // Each 12x13 product is split at bits 10 and 5 of the sine or cosine, so
+    // that a stage holds 12x5 products and the next one adds them up.
+    typedef struct packed {
+        logic signed [14:0] top;
+        logic signed [17:0] middle;
+        logic signed [17:0] bottom;
+    } split_product_t;
+
+    function automatic split_product_t multiply(input logic signed [11:0] a, input logic [12:0] b);
+        split_product_t result;
+        result.top = a * $signed(b[12:10]);
+        result.middle = a * $signed({1'b0, b[9:5]});
+        result.bottom = a * $signed({1'b0, b[4:0]});
+        return result;
+    endfunction
+
+    // Real and imaginary parts are first added part by part, so that the next
+    // stage joins three words.
+    typedef struct packed {
+        logic signed [15:0] top;
+        logic signed [18:0] middle;
+        logic signed [18:0] bottom;
+    } split_sum_t;
+
+    function automatic split_sum_t add_parts(input split_product_t a, input split_product_t b,
+                                             input logic subtract);
+        split_sum_t result;
+        if (subtract) begin
+            result.top = 16'(a.top) - 16'(b.top);
+            result.middle = 19'(a.middle) - 19'(b.middle);
+            result.bottom = 19'(a.bottom) - 19'(b.bottom);
+        end else begin
+            result.top = 16'(a.top) + 16'(b.top);
+            result.middle = 19'(a.middle) + 19'(b.middle);
+            result.bottom = 19'(a.bottom) + 19'(b.bottom);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [31:0] join_parts(input split_sum_t s, input logic [31:0] constant);
+        return sum4(32'(s.top) << 10, 32'(s.middle) << 5, 32'(s.bottom), constant, 1'b0);
     endfunction
 
     function automatic logic signed [12:0] sat13(input logic signed [27:0] value);
@@ -121,15 +220,11 @@ module slice_derot
         logic signed [12:0]  last_cos;
         logic signed [12:0]  last_sin;
 
-        // partial products, cos and sin split at bit 7
-        logic signed [19:0] product_ic_low;
-        logic signed [17:0] product_ic_high;
-        logic signed [19:0] product_qs_low;
-        logic signed [17:0] product_qs_high;
-        logic signed [19:0] product_qc_low;
-        logic signed [17:0] product_qc_high;
-        logic signed [19:0] product_is_low;
-        logic signed [17:0] product_is_high;
+        // partial products, cos and sin split at bits 10 and 5
+        split_product_t product_ic;
+        split_product_t product_qs;
+        split_product_t product_qc;
+        split_product_t product_is;
 
         // The lane keeps its own copy of both panel corrections, loaded one
         // cycle after the distribution register.
@@ -152,7 +247,9 @@ module slice_derot
         end
 
         always_ff @(posedge clk) begin
-            s3_theta <= s2_base + s2_ramp_low + {s2_ramp_high, 5'd0};
+            logic [1:0][31:0] theta_parts;
+            theta_parts = compress(32'(s2_base), 32'(s2_ramp_low), 32'({s2_ramp_high, 5'd0}));
+            s3_theta <= 16'(prefix_add(theta_parts[0], theta_parts[1], 1'b0));
         end
 
         always_ff @(posedge clk) begin
@@ -177,37 +274,25 @@ module slice_derot
         end
 
         always_ff @(posedge clk) begin
-            logic signed [12:0] x;
-            logic signed [12:0] y;
             logic signed [12:0] x_last;
             logic signed [12:0] y_last;
-            logic signed [13:0] z;
-            x = rotor[10].x;
-            y = rotor[10].y;
-            z = rotor[10].z;
-            if (z >= 0) begin
-                x_last = x - (y >>> 11);
-                y_last = y + (x >>> 11);
-            end else begin
-                x_last = x + (y >>> 11);
-                y_last = y - (x >>> 11);
-            end
+            {x_last, y_last} = turn(rotor[10].x, rotor[10].y, rotor[10].z[13], 11);
             case (quadrant[10])
                 2'd0: begin
                     last_cos <= x_last;
                     last_sin <= y_last;
                 end
                 2'd1: begin
-                    last_cos <= -y_last;
+                    last_cos <= negate(y_last);
                     last_sin <= x_last;
                 end
                 2'd2: begin
-                    last_cos <= -x_last;
-                    last_sin <= -y_last;
+                    last_cos <= negate(x_last);
+                    last_sin <= negate(y_last);
                 end
                 default: begin
                     last_cos <= y_last;
-                    last_sin <= -x_last;
+                    last_sin <= negate(x_last);
                 end
             endcase
         end
@@ -215,36 +300,28 @@ module slice_derot
         // COMPLEX PRODUCT
         logic signed [11:0] sample_i;
         logic signed [11:0] sample_q;
-        logic signed [7:0]  cos_low;
-        logic signed [5:0]  cos_high;
-        logic signed [7:0]  sin_low;
-        logic signed [5:0]  sin_high;
 
         assign sample_i = sample_pipe[14][11:0];
         assign sample_q = sample_pipe[14][23:12];
-        assign cos_low  = {1'b0, last_cos[6:0]};
-        assign cos_high = last_cos[12:7];
-        assign sin_low  = {1'b0, last_sin[6:0]};
-        assign sin_high = last_sin[12:7];
 
         always_ff @(posedge clk) begin
-            product_ic_low  <= sample_i * cos_low;
-            product_ic_high <= sample_i * cos_high;
-            product_qs_low  <= sample_q * sin_low;
-            product_qs_high <= sample_q * sin_high;
-            product_qc_low  <= sample_q * cos_low;
-            product_qc_high <= sample_q * cos_high;
-            product_is_low  <= sample_i * sin_low;
-            product_is_high <= sample_i * sin_high;
+            product_ic <= multiply(sample_i, last_cos);
+            product_qs <= multiply(sample_q, last_sin);
+            product_qc <= multiply(sample_q, last_cos);
+            product_is <= multiply(sample_i, last_sin);
         end
 
+        // sums by weight, rounded sums, then saturation
+        split_sum_t         pair_i;
+        split_sum_t         pair_q;
+        logic signed [27:0] sum_i;
+        logic signed [27:0] sum_q;
+
         always_ff @(posedge clk) begin
-            logic signed [27:0] sum_i;
-            logic signed [27:0] sum_q;
-            sum_i = ((28'(product_ic_high) + 28'(product_qs_high)) <<< 7) +
-                    28'(product_ic_low) + 28'(product_qs_low) + 28'sd1024;
-            sum_q = ((28'(product_qc_high) - 28'(product_is_high)) <<< 7) +
-                    28'(product_qc_low) - 28'(product_is_low) + 28'sd1024;
+            pair_i <= add_parts(product_ic, product_qs, 1'b0);
+            pair_q <= add_parts(product_qc, product_is, 1'b1);
+            sum_i  <= 28'(join_parts(pair_i, 32'd1024));
+            sum_q  <= 28'(join_parts(pair_q, 32'd1024));
             dr_data[lane] <= {sat13(sum_q >>> 11), sat13(sum_i >>> 11)};
         end
     end

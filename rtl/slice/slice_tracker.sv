@@ -15,6 +15,7 @@ module slice_tracker
     input  logic [LANES-1:0][27:0] tk_h,
     input  logic [LANES-1:0][27:0] tk_h1,
     input  logic [1:0]             tk_count,
+    input  logic [1:0][31:0]       tk_freq,         // CPE terms per unit, three cycles after the pilot
 
     output logic                   tracker_done,
     input  logic                   report_go,
@@ -52,8 +53,93 @@ module slice_tracker
         return value[15:0];
     endfunction
 
-    function automatic logic signed [14:0] magnitude(input logic signed [14:0] value);
-        return (value < 0) ? -value : value;
+    // FAST SUMS
+    // Wide sums go through carry-save steps and a prefix adder written out here,
+    // because synthesis builds ripple carries for them that miss the period once
+    // placed. Operands are sign-extended to 32 bits and the result is truncated.
+    function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b,
+                                               input logic carry_in);
+        logic [31:0] propagate;
+        logic [31:0] group_generate;
+        logic [31:0] group_propagate;
+        logic [4:0]  j;
+        propagate = a ^ b;
+        group_generate = a & b;
+        group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+        group_propagate = propagate;
+        for (int level = 0; level < 5; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                if (((i >> level) & 1) == 1) begin
+                    j = 5'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+                    group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+                    group_propagate[i] = group_propagate[i] & group_propagate[j];
+                end
+            end
+        end
+        return propagate ^ {group_generate[30:0], carry_in};
+    endfunction
+
+    // three operands to a sum and a carry word
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                  input logic [31:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
+
+    function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b,
+                                         input logic [31:0] c, input logic [31:0] d,
+                                         input logic carry_in);
+        logic [1:0][31:0] first;
+        logic [1:0][31:0] second;
+        first = compress(a, b, c);
+        second = compress(first[0], first[1], d);
+        return prefix_add(second[0], second[1], carry_in);
+    endfunction
+
+    function automatic logic [14:0] magnitude(input logic signed [14:0] value);
+        return value[14] ? 15'(prefix_add(~32'(value), 32'd0, 1'b1)) : value;
+    endfunction
+
+    // Each 14x14 product is split at bits 10 and 5 of the previous pilot, so
+    // that a stage holds 14x5 products and the next one adds them up.
+    typedef struct packed {
+        logic signed [17:0] top;
+        logic signed [18:0] middle;
+        logic signed [18:0] bottom;
+    } split_product_t;
+
+    function automatic split_product_t multiply(input logic signed [13:0] a, input logic [13:0] b);
+        split_product_t result;
+        result.top = a * $signed(b[13:10]);
+        result.middle = a * $signed({1'b0, b[9:5]});
+        result.bottom = a * $signed({1'b0, b[4:0]});
+        return result;
+    endfunction
+
+    // Real and imaginary parts are first added part by part, so that the next
+    // stage joins three words.
+    typedef struct packed {
+        logic signed [18:0] top;
+        logic signed [19:0] middle;
+        logic signed [19:0] bottom;
+    } split_sum_t;
+
+    function automatic split_sum_t add_parts(input split_product_t a, input split_product_t b,
+                                             input logic subtract);
+        split_sum_t result;
+        if (subtract) begin
+            result.top = 19'(a.top) - 19'(b.top);
+            result.middle = 20'(a.middle) - 20'(b.middle);
+            result.bottom = 20'(a.bottom) - 20'(b.bottom);
+        end else begin
+            result.top = 19'(a.top) + 19'(b.top);
+            result.middle = 20'(a.middle) + 20'(b.middle);
+            result.bottom = 20'(a.bottom) + 20'(b.bottom);
+        end
+        return result;
+    endfunction
+
+    function automatic logic [31:0] join_parts(input split_sum_t s, input logic [31:0] constant);
+        return sum4(32'(s.top) << 10, 32'(s.middle) << 5, 32'(s.bottom), constant, 1'b0);
     endfunction
 
     // Only part of the beat context matters here.
@@ -69,11 +155,14 @@ module slice_tracker
     logic [UNITS-1:0][SLOTS-1:0][27:0] previous_copy;   // for the cross products
 
     // OPERANDS AND PARTIAL PRODUCTS
-    // Products of two 14-bit values are split at bit 7 of the second operand
-    // and finished a cycle later.
+    // The frequency figure is the CPE term, which the chest computes for the
+    // same pilots, so only the timing products are formed here.
     logic       s1_valid;
     logic       s1_last;
     logic [2:0] s1_beam;
+    logic       sp_valid;
+    logic       sp_last;
+    logic [2:0] sp_beam;
     logic       s2_valid;
     logic       s2_last;
     logic [2:0] s2_beam;
@@ -83,8 +172,6 @@ module slice_tracker
     logic [UNITS-1:0][3:0] s2_count_en;
     logic [UNITS-1:0][16:0] s2_timing_i;
     logic [UNITS-1:0][16:0] s2_timing_q;
-    logic [UNITS-1:0][15:0] s2_freq_i;
-    logic [UNITS-1:0][15:0] s2_freq_q;
     logic [UNITS-1:0][15:0] s2_doppler;
     logic [UNITS-1:0][14:0] s2_energy;
 
@@ -92,19 +179,24 @@ module slice_tracker
         if (!rst_n) begin
             s1_valid <= 1'b0;
             s1_last  <= 1'b0;
+            sp_valid <= 1'b0;
+            sp_last  <= 1'b0;
             s2_valid <= 1'b0;
             s2_last  <= 1'b0;
         end else begin
             s1_valid <= tk_valid && tk_ctx.owned;
             s1_last  <= tk_valid && tk_ctx.pass_last && (tk_slot == 2'(SLOTS - 1));
-            s2_valid <= s1_valid;
-            s2_last  <= s1_last;
+            sp_valid <= s1_valid;
+            sp_last  <= s1_last;
+            s2_valid <= sp_valid;
+            s2_last  <= sp_last;
         end
     end
 
     always_ff @(posedge clk) begin
         s1_beam <= tk_ctx.beam;
-        s2_beam <= s1_beam;
+        sp_beam <= s1_beam;
+        s2_beam <= sp_beam;
     end
 
     for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
@@ -122,25 +214,20 @@ module slice_tracker
 
         logic               s1_timing_en;
         logic               s1_count_en;
-        logic signed [20:0] s1_hp_ii_low;
-        logic signed [20:0] s1_hp_qq_low;
-        logic signed [20:0] s1_hp_qi_low;
-        logic signed [20:0] s1_hp_iq_low;
-        logic signed [20:0] s1_hp_ii_high;
-        logic signed [20:0] s1_hp_qq_high;
-        logic signed [20:0] s1_hp_qi_high;
-        logic signed [20:0] s1_hp_iq_high;
-        logic signed [20:0] s1_hr_ii_low;
-        logic signed [20:0] s1_hr_qq_low;
-        logic signed [20:0] s1_hr_qi_low;
-        logic signed [20:0] s1_hr_iq_low;
-        logic signed [20:0] s1_hr_ii_high;
-        logic signed [20:0] s1_hr_qq_high;
-        logic signed [20:0] s1_hr_qi_high;
-        logic signed [20:0] s1_hr_iq_high;
+        split_product_t     s1_ii;
+        split_product_t     s1_qq;
+        split_product_t     s1_qi;
+        split_product_t     s1_iq;
         logic signed [14:0] s1_diff_i;
         logic signed [14:0] s1_diff_q;
         logic [14:0]        s1_energy;
+        logic               sp_timing_en;
+        logic               sp_count_en;
+        split_sum_t         sp_timing_i;
+        split_sum_t         sp_timing_q;
+        logic signed [14:0] sp_diff_i;
+        logic signed [14:0] sp_diff_q;
+        logic [14:0]        sp_energy;
 
         if (LANES == 4) begin : g_four
             assign lane       = {tk_ctx.panel, 1'(unit)};
@@ -184,62 +271,51 @@ module slice_tracker
             if (!rst_n) begin
                 s1_timing_en       <= 1'b0;
                 s1_count_en        <= 1'b0;
+                sp_timing_en       <= 1'b0;
+                sp_count_en        <= 1'b0;
                 s2_timing_en[unit] <= '0;
                 s2_count_en[unit]  <= '0;
             end else begin
                 s1_timing_en       <= tk_valid && tk_ctx.owned && serving &&
                                       (tk_ctx.pilot_in_group != 5'd0);
                 s1_count_en        <= tk_valid && tk_ctx.owned && serving && (tk_count != 2'd0);
-                s2_timing_en[unit] <= {2{s1_timing_en}};
-                s2_count_en[unit]  <= {4{s1_count_en}};
+                sp_timing_en       <= s1_timing_en;
+                sp_count_en        <= s1_count_en;
+                s2_timing_en[unit] <= {2{sp_timing_en}};
+                s2_count_en[unit]  <= {4{sp_count_en}};
             end
         end
 
         always_ff @(posedge clk) begin
-            s1_hp_ii_low  <= h_i * $signed({1'b0, p_i[6:0]});
-            s1_hp_qq_low  <= h_q * $signed({1'b0, p_q[6:0]});
-            s1_hp_qi_low  <= h_q * $signed({1'b0, c_i[6:0]});
-            s1_hp_iq_low  <= h_i * $signed({1'b0, c_q[6:0]});
-            s1_hp_ii_high <= h_i * $signed(p_i[13:7]);
-            s1_hp_qq_high <= h_q * $signed(p_q[13:7]);
-            s1_hp_qi_high <= h_q * $signed(c_i[13:7]);
-            s1_hp_iq_high <= h_i * $signed(c_q[13:7]);
+            s1_ii <= multiply(h_i, p_i);
+            s1_qq <= multiply(h_q, p_q);
+            s1_qi <= multiply(h_q, c_i);
+            s1_iq <= multiply(h_i, c_q);
 
-            s1_hr_ii_low  <= h_i * $signed({1'b0, r_i[6:0]});
-            s1_hr_qq_low  <= h_q * $signed({1'b0, r_q[6:0]});
-            s1_hr_qi_low  <= h_q * $signed({1'b0, r_i[6:0]});
-            s1_hr_iq_low  <= h_i * $signed({1'b0, r_q[6:0]});
-            s1_hr_ii_high <= h_i * $signed(r_i[13:7]);
-            s1_hr_qq_high <= h_q * $signed(r_q[13:7]);
-            s1_hr_qi_high <= h_q * $signed(r_i[13:7]);
-            s1_hr_iq_high <= h_i * $signed(r_q[13:7]);
+            s1_diff_i     <= 15'(prefix_add(32'(h_i), ~32'(r_i), 1'b1));
+            s1_diff_q     <= 15'(prefix_add(32'(h_q), ~32'(r_q), 1'b1));
+            s1_energy     <= 15'(prefix_add(32'(magnitude(15'(h_i))), 32'(magnitude(15'(h_q))), 1'b0));
+        end
 
-            s1_diff_i     <= 15'(h_i) - 15'(r_i);
-            s1_diff_q     <= 15'(h_q) - 15'(r_q);
-            s1_energy     <= 15'(magnitude(15'(h_i))) + 15'(magnitude(15'(h_q)));
+        always_ff @(posedge clk) begin
+            sp_timing_i <= add_parts(s1_ii, s1_qq, 1'b0);
+            sp_timing_q <= add_parts(s1_qi, s1_iq, 1'b1);
+            sp_diff_i   <= s1_diff_i;
+            sp_diff_q   <= s1_diff_q;
+            sp_energy   <= s1_energy;
         end
 
         // TERMS
         always_ff @(posedge clk) begin
             logic signed [29:0] timing_i;
             logic signed [29:0] timing_q;
-            logic signed [29:0] freq_i;
-            logic signed [29:0] freq_q;
-            timing_i = ((30'(s1_hp_ii_high) + 30'(s1_hp_qq_high)) <<< 7) +
-                       30'(s1_hp_ii_low) + 30'(s1_hp_qq_low);
-            timing_q = ((30'(s1_hp_qi_high) - 30'(s1_hp_iq_high)) <<< 7) +
-                       30'(s1_hp_qi_low) - 30'(s1_hp_iq_low);
-            freq_i   = ((30'(s1_hr_ii_high) + 30'(s1_hr_qq_high)) <<< 7) +
-                       30'(s1_hr_ii_low) + 30'(s1_hr_qq_low);
-            freq_q   = ((30'(s1_hr_qi_high) - 30'(s1_hr_iq_high)) <<< 7) +
-                       30'(s1_hr_qi_low) - 30'(s1_hr_iq_low);
+            timing_i = 30'(join_parts(sp_timing_i, 32'd0));
+            timing_q = 30'(join_parts(sp_timing_q, 32'd0));
 
             s2_timing_i[unit] <= 17'(timing_i >>> 12);
             s2_timing_q[unit] <= 17'(timing_q >>> 12);
-            s2_freq_i[unit]   <= 16'(freq_i >>> 13);
-            s2_freq_q[unit]   <= 16'(freq_q >>> 13);
-            s2_doppler[unit]  <= 16'(magnitude(s1_diff_i)) + 16'(magnitude(s1_diff_q));
-            s2_energy[unit]   <= s1_energy;
+            s2_doppler[unit]  <= 16'(prefix_add(32'(magnitude(sp_diff_i)), 32'(magnitude(sp_diff_q)), 1'b0));
+            s2_energy[unit]   <= sp_energy;
         end
     end
 
@@ -261,10 +337,10 @@ module slice_tracker
                 unit_term[unit].timing_q = ACC_W'($signed(s2_timing_q[unit]));
             end
             if (s2_count_en[unit][0]) begin
-                unit_term[unit].freq_i = ACC_W'($signed(s2_freq_i[unit]));
+                unit_term[unit].freq_i = ACC_W'($signed(tk_freq[unit][15:0]));
             end
             if (s2_count_en[unit][1]) begin
-                unit_term[unit].freq_q = ACC_W'($signed(s2_freq_q[unit]));
+                unit_term[unit].freq_q = ACC_W'($signed(tk_freq[unit][31:16]));
             end
             if (s2_count_en[unit][2]) begin
                 unit_term[unit].doppler = ACC_W'(s2_doppler[unit]);
@@ -276,12 +352,12 @@ module slice_tracker
     end
 
     always_ff @(posedge clk) begin
-        pair.timing_i <= unit_term[0].timing_i + unit_term[1].timing_i;
-        pair.timing_q <= unit_term[0].timing_q + unit_term[1].timing_q;
-        pair.freq_i   <= unit_term[0].freq_i + unit_term[1].freq_i;
-        pair.freq_q   <= unit_term[0].freq_q + unit_term[1].freq_q;
-        pair.doppler  <= unit_term[0].doppler + unit_term[1].doppler;
-        pair.energy   <= unit_term[0].energy + unit_term[1].energy;
+        pair.timing_i <= ACC_W'(prefix_add(32'(unit_term[0].timing_i), 32'(unit_term[1].timing_i), 1'b0));
+        pair.timing_q <= ACC_W'(prefix_add(32'(unit_term[0].timing_q), 32'(unit_term[1].timing_q), 1'b0));
+        pair.freq_i   <= ACC_W'(prefix_add(32'(unit_term[0].freq_i), 32'(unit_term[1].freq_i), 1'b0));
+        pair.freq_q   <= ACC_W'(prefix_add(32'(unit_term[0].freq_q), 32'(unit_term[1].freq_q), 1'b0));
+        pair.doppler  <= ACC_W'(prefix_add(32'(unit_term[0].doppler), 32'(unit_term[1].doppler), 1'b0));
+        pair.energy   <= ACC_W'(prefix_add(32'(unit_term[0].energy), 32'(unit_term[1].energy), 1'b0));
     end
 
     always_ff @(posedge clk) begin
@@ -309,12 +385,12 @@ module slice_tracker
         end
     end
 
-    assign updated.timing_i = current.timing_i + pair.timing_i;
-    assign updated.timing_q = current.timing_q + pair.timing_q;
-    assign updated.freq_i   = current.freq_i + pair.freq_i;
-    assign updated.freq_q   = current.freq_q + pair.freq_q;
-    assign updated.doppler  = current.doppler + pair.doppler;
-    assign updated.energy   = current.energy + pair.energy;
+    assign updated.timing_i = ACC_W'(prefix_add(32'(current.timing_i), 32'(pair.timing_i), 1'b0));
+    assign updated.timing_q = ACC_W'(prefix_add(32'(current.timing_q), 32'(pair.timing_q), 1'b0));
+    assign updated.freq_i   = ACC_W'(prefix_add(32'(current.freq_i), 32'(pair.freq_i), 1'b0));
+    assign updated.freq_q   = ACC_W'(prefix_add(32'(current.freq_q), 32'(pair.freq_q), 1'b0));
+    assign updated.doppler  = ACC_W'(prefix_add(32'(current.doppler), 32'(pair.doppler), 1'b0));
+    assign updated.energy   = ACC_W'(prefix_add(32'(current.energy), 32'(pair.energy), 1'b0));
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : g_beam
         logic     acc_clk;
