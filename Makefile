@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts route views counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: all synth floorplan place cts grt route final views counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -86,9 +86,12 @@ define floorplan_recipe
 endef
 
 # $(call place_recipe,LEVEL)
+# Placement ends with the flow's own setup repair on the legal placement (sizing, Vt swap within RVT and
+# LVT, buffering), and the clock tree starts from that database.
 define place_recipe
 	@echo "placement: $(1), log in $(BUILD)/$(1)/place.log"
-	@$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1 || { tail -40 $(BUILD)/$(1)/place.log ; exit 1 ; }
+	@$(call orfs,$(1)) do-place do-3_6_place_repair_timing > $(BUILD)/$(1)/place.log 2>&1 || { tail -40 $(BUILD)/$(1)/place.log ; exit 1 ; }
+	@cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 	@cp $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place.odb
 	@$(call write_def,$(BUILD)/$(1)/place.odb,$(BUILD)/$(1)/place.def)
 endef
@@ -120,27 +123,54 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 
 LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl)
 
-# $(call later_stage,LEVEL,STAGE,FLOW_TARGET,RESULT)
+# Each stage is reported at the slow and the fast corner, one corner a session, with wires estimated from
+# placement, from global routes or extracted.
+# $(call stage_report,LEVEL,STAGE,SDC,PARASITICS,CORNER,KIT_CORNER)
+stage_report = REPORT_LIBS="$(call corner_libs,$(6))" DB_IN=$(BUILD)/$(1)/$(2).odb REPORT_SDC=$(3) \
+	REPORT_PARASITICS=$(4) REPORT_CORNER=$(5) REPORT_OUT=$(BUILD)/$(1)/reports/$(2)_$(5).txt \
+	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=flow/scripts $(call pnr_script,flow/scripts/report_stage.tcl) \
+	> $(BUILD)/$(1)/reports/$(2)_$(5).log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/$(2)_$(5).log ; exit 1 ; }
+
+# $(call later_stage,LEVEL,STAGE,PREVIOUS,FLOW_TARGETS,RESULT,PARASITICS,SDC)
 define later_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk $(LATER_STAGE_SCRIPTS),)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
-	@$$(call orfs,$(1)) do-$(2) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
-	@cp $$(call results,$(1))/$(4) $$@
+	@$$(call orfs,$(1)) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
+	@cp $$(call results,$(1))/$(5) $$@
 	@$$(call write_def,$$@,$(BUILD)/$(1)/$(2).def)
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$$(call stage_report,$(1),$(2),$(7),$(6),slow,SS)
+	@$$(call stage_report,$(1),$(2),$(7),$(6),fast,FF)
+	@cat $(BUILD)/$(1)/reports/$(2)_slow.txt $(BUILD)/$(1)/reports/$(2)_fast.txt > $(BUILD)/$(1)/$(2)_report.txt
 endef
 
-$(eval $(call later_stage,pdcch_slice,cts,place,4_cts.odb))
-$(eval $(call later_stage,pdcch_slice,route,cts,5_route.odb))
-$(eval $(call later_stage,pdcch_top,cts,place,4_cts.odb))
-$(eval $(call later_stage,pdcch_top,route,cts,5_route.odb))
+ROUTE_TARGETS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_TARGETS = do-finish do-gds
+$(eval $(call later_stage,pdcch_slice,cts,place,do-cts,4_cts.odb,placement,$(firstword $(SLICE_SDC))))
+$(eval $(call later_stage,pdcch_slice,grt,cts,do-grt,5_1_grt.odb,global_routing,$(firstword $(SLICE_SDC))))
+$(eval $(call later_stage,pdcch_slice,route,grt,$(ROUTE_TARGETS),5_route.odb,extraction,$(firstword $(SLICE_SDC))))
+$(eval $(call later_stage,pdcch_slice,final,route,$(FINAL_TARGETS),6_final.odb,extraction,$(firstword $(SLICE_SDC))))
+$(eval $(call later_stage,pdcch_top,cts,place,do-cts,4_cts.odb,placement,$(TOP_SDC)))
+$(eval $(call later_stage,pdcch_top,grt,cts,do-grt,5_1_grt.odb,global_routing,$(TOP_SDC)))
+$(eval $(call later_stage,pdcch_top,route,grt,$(ROUTE_TARGETS),5_route.odb,extraction,$(TOP_SDC)))
+$(eval $(call later_stage,pdcch_top,final,route,$(FINAL_TARGETS),6_final.odb,extraction,$(TOP_SDC)))
+
+# The GDS comes with the final stage.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
+	@cp $(call results,pdcch_slice)/6_final.gds $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb
+	@cp $(call results,pdcch_top)/6_final.gds $@
 
 floorplan: $(SLICE_DIR)/floorplan.odb $(TOP_DIR)/floorplan.odb
 place: $(SLICE_DIR)/place.odb $(TOP_DIR)/place.odb
 cts: $(SLICE_DIR)/cts.odb $(TOP_DIR)/cts.odb
+grt: $(SLICE_DIR)/grt.odb $(TOP_DIR)/grt.odb
 route: $(SLICE_DIR)/route.odb $(TOP_DIR)/route.odb
+final: $(SLICE_DIR)/final.gds $(TOP_DIR)/final.gds
 
 # SLICE VIEWS
 # The top takes the slice's abstract and timing from its latest stage, one corner a session.
