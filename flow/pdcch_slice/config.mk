@@ -36,6 +36,14 @@ export SCAN_CHAINS = clk 8 0
 export SCAN_EXCLUDE = sync
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Memories are clocked this far (ps) ahead of the registers' mean arrival, through a buffer each.
+export CTS_MEMORY_MASTERS = fakeram_256x64 fakeregfile_64x64
+export CTS_MEMORY_LEAD = 50
+export CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_L
+# Port registers are reported against this window (ps) around the mean arrival.
+export CTS_PORT_WINDOW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CONSTRAINTS_AFTER_CTS = $(SDC_FILE)

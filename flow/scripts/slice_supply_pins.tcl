@@ -16,3 +16,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "supply pins: $removed shapes off M6 removed"
+
+source $::env(FLOW_SCRIPTS)/slice_pin_access.tcl
