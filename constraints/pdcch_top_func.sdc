@@ -42,11 +42,14 @@ set_load 4 [all_outputs]
 
 # RESETS
 # Both resets assert asynchronously and reach only their reset synchronizers, which release them on the clock.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
+# The bound ends at the synchronizers' clear pins: the assertion then passes on through their outputs without a
+# clock, and the release is timed from their flops. With test_mode low the bypass arc inside each synchronizer
+# carries nothing.
+set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 # No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports rst_n]
-# The APB reset is bounded by its own clock's period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# The APB reset is bounded by its own clock's period, to its synchronizer in the same way.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [all_registers -async_pins]
 # No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports presetn]
 
@@ -77,7 +80,7 @@ set_output_delay -max 5000 {*}$apb_outside [get_ports {apb_prdata* apb_pready ap
 set_output_delay -min 0 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # SCAN
-# Chains 0 to 34 shift on clk and chain 35 on pclk. In functional mode they carry no data and get the RE budget.
+# Chains 0 to 34 shift on clk and chain 35 on pclk. In functional mode they carry no data and keep the RE budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -94,3 +97,15 @@ set_output_delay -max 5000 {*}$apb_outside [get_ports {scan_out[35]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[35]}]
 set_input_delay -max 300 {*}$core_outside [get_ports {scan_en test_mode}]
 set_input_delay -min 0 {*}$core_outside [get_ports {scan_en test_mode}]
+
+# With scan_en low every scan flop takes its D input, so nothing entering a chain is captured and scan_out carries
+# no data. Setup along the chains is checked in the shift mode; their hold checks stay here.
+set_false_path -setup -from [get_ports scan_in*]
+# The chain's last flops drive scan_out from wherever placement put them; no functional receiver samples it.
+set_false_path -setup -to [get_ports scan_out*]
+# The links between chain flops exist only after the flow has stitched the chains, so the exception follows them.
+set scan_links [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_links] > 0} {
+  # Functional mode: a chain link's scan input is never selected.
+  set_false_path -setup -to $scan_links
+}

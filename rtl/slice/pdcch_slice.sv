@@ -374,7 +374,7 @@ module pdcch_slice
     assign corr_arrives = cpe_corr_valid && (cpe_corr_tag == cur_cmd.tag) && corr_waiting;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_corr_check
-        a_corr_to_lane: assert property (@(posedge clk) disable iff (!reset_derot_n)
+        a_corr_to_lane: assert property (@(posedge clk) disable iff (reset_derot_n !== 1'b1)
             $past(corr_arrives, 3) |-> u_derot.g_lane[lane].phase_q == $past(cpe_corr_phase, 3))
             else $error("correction took more than three cycles to reach lane %0d", lane);
     end

@@ -460,11 +460,11 @@ module slice_chest_delay
     end
 
     // CHECKS
-    a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         push |-> queue_write + 2'd1 != queue_read)
         else $error("RB queue overflow");
 
-    a_no_input_in_flush: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_input_in_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         flush_left != 6'd0 |-> !full_in)
         else $error("full-pass transfer while the delay line drains");
 

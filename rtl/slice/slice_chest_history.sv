@@ -153,7 +153,7 @@ module slice_chest_history
             // the RB before (at a group's end), or at one lane the write of the same
             // RB to the panel's first port. With one read per owned RB and pass
             // this allows one write per RB, and only in its CORESET's last symbol.
-            a_one_write_per_occasion: assert property (@(posedge clk) disable iff (!rst_n)
+            a_one_write_per_occasion: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                 (ce_q[c][p] && we_q[c][p])
                     |-> (last_symbol[c][addr_q[c] >= 8'd132 ? 2 : addr_q[c] >= 8'd66 ? 1 : 0]
                          && ((!$past(we_q[c][p]) && $past(addr_q[c]) == addr_q[c] + 8'd1)
@@ -189,7 +189,7 @@ module slice_chest_history
     assign h2 = h2_q;
 
     // CHECKS
-    a_single_port: assert property (@(posedge clk) disable iff (!rst_n)
+    a_single_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(read && |write && read_carrier == write_carrier))
         else $error("history read and write of one carrier in one cycle");
 

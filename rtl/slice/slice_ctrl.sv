@@ -479,11 +479,11 @@ module slice_ctrl
     end
 
     // CHECKS
-    a_one_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         sym_valid |-> !pending_valid || start_fire)
         else $error("symbol command arrived while one is pending");
 
-    a_sums_to_port: assert property (@(posedge clk) disable iff (!rst_n)
+    a_sums_to_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         (state == S_PILOT) && sums_done && (tracker_seen || tracker_done) |=> cpe_sum_valid)
         else $error("partial sums took more than one cycle to reach the port");
 

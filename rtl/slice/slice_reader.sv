@@ -573,15 +573,15 @@ module slice_reader
         end
     end
 
-    a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
+    a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         push |-> skid_count != 2'(SKID_DEPTH) || pop)
         else $error("RE skid buffer overflow");
 
-    a_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credit_count <= CREDITS_RESET)
         else $error("more LLR credits returned than issued");
 
-    a_sent_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    a_sent_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         llr_sent |-> unsent != 5'd0 || (take && need_credit))
         else $error("LLR beat sent without a reserved credit");
 

@@ -86,18 +86,20 @@ module pdcch_spine
     assign scan_out = '0;
 
     // CORE RESET
-    // The slices see the synchronized reset two stages late and register it once more inside, so they
+    // The slices see the synchronized reset through two registers and register it once more inside, so they
     // leave reset at stage 3. The spine's own logic leaves at stage 4, from one copy per unit. The slice
-    // copies are also gated with the synchronizer output, so that the slices are held from the first
-    // edge on while the pipeline fills.
+    // registers also take the synchronizer output directly, so that they assert one edge after it and are
+    // never unknown after that edge while the pipeline fills.
     logic       core_reset_n;
     logic [2:0] reset_pipe_n;
     logic       reset_beam_n;
+    logic       reset_beam_input_n;
     logic       reset_commit_n;
     logic       reset_status_n;
     logic       reset_cpe_n;
     logic       reset_loops_n;
     logic       reset_llr_n;
+    logic       reset_llr_output_n;
     logic       reset_check_n;
 
     reset_sync u_core_reset_sync (
@@ -110,13 +112,28 @@ module pdcch_spine
     always_ff @(posedge clk) begin
         reset_pipe_n <= {reset_pipe_n[1:0], core_reset_n};
         reset_beam_n <= reset_pipe_n[2];
+        reset_beam_input_n <= reset_pipe_n[2];
         reset_commit_n <= reset_pipe_n[2];
         reset_status_n <= reset_pipe_n[2];
         reset_cpe_n <= reset_pipe_n[2];
         reset_loops_n <= reset_pipe_n[2];
         reset_llr_n <= reset_pipe_n[2];
+        reset_llr_output_n <= reset_pipe_n[2];
         reset_check_n <= reset_pipe_n[2];
     end
+
+    // READY GATES
+    // The RE readies have their own synchronizer, whose output drives only their gates, so that they fall as
+    // reset asserts and the paths from it to the ports stay short. The beam command and the LLR output keep
+    // theirs inside their units, by their pins.
+    logic re_port_reset_n;
+
+    reset_sync u_re_port_reset_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (re_port_reset_n)
+    );
 
     // APB RESET
     logic apb_reset_n;
@@ -187,15 +204,19 @@ module pdcch_spine
     // SLICE-SIDE STAGES
     // Every group that crosses the slice boundary is registered here, beside the slice it serves.
     for (genvar s = 0; s < 4; s++) begin : g_slice
+        // The RE skid buffer sits by the RE pins on the north edge and the other stages beside the slice, so
+        // each group has its own copy of the reset.
         logic slice_reset_q;
         logic reset_port_n;
+        logic reset_re_n;
 
         always_ff @(posedge clk) begin
-            slice_reset_q <= reset_pipe_n[0];
+            slice_reset_q <= reset_pipe_n[0] & core_reset_n;
             reset_port_n <= reset_pipe_n[2];
+            reset_re_n <= reset_pipe_n[2];
         end
 
-        assign slice_rst_n[s] = slice_reset_q & core_reset_n;
+        assign slice_rst_n[s] = slice_reset_q;
 
         // RE skid buffer. The top's ready is the slice's ready one cycle late, so the two entries hold the
         // beats that arrive in that cycle and the one before. Beats of a new burst are not taken before
@@ -214,8 +235,7 @@ module pdcch_spine
         logic        re_main_clk;
         logic        re_skid_clk;
 
-        // The ready is gated with the synchronizer output, so it falls in the cycle reset asserts.
-        assign re_ready[s] = re_ready_q & core_reset_n;
+        assign re_ready[s] = re_ready_q & re_port_reset_n;
         assign re_accept = re_valid[s] & re_ready[s];
         assign re_main_open = !re_main_valid_q || slice_re_ready[s];
         assign re_main_load = re_main_open && (re_skid_valid_q || re_accept);
@@ -223,7 +243,7 @@ module pdcch_spine
         assign re_skid_valid_next = re_skid_load || (re_skid_valid_q && !re_main_open);
 
         always_ff @(posedge clk) begin
-            if (!reset_port_n) begin
+            if (!reset_re_n) begin
                 re_ready_q <= 1'b0;
                 re_main_valid_q <= 1'b0;
                 re_skid_valid_q <= 1'b0;
@@ -263,7 +283,7 @@ module pdcch_spine
         assign slice_re_data[s] = re_main_q[95:0];
         assign slice_re_last[s] = re_main_q[96];
 
-        a_skid_room: assert property (@(posedge clk) disable iff (!reset_port_n) re_accept |-> !re_skid_valid_q)
+        a_skid_room: assert property (@(posedge clk) disable iff (reset_re_n !== 1'b1) re_accept |-> !re_skid_valid_q)
             else $error("RE beat accepted with both skid entries full");
 
         // LLR beats in, credits out
@@ -311,6 +331,7 @@ module pdcch_spine
         sym_cmd_t sym_data_q;
         logic     sym_ready_q;
 
+        // The source registers change only with their valid, so the repeaters follow them without an enable.
         always_ff @(posedge clk) begin
             if (!reset_port_n) begin
                 sym_valid_q <= 1'b0;
@@ -319,9 +340,7 @@ module pdcch_spine
             end else begin
                 sym_valid_q <= sym_valid;
                 sym_ready_q <= slice_sym_ready[s];
-                if (sym_valid) begin
-                    sym_data_q <= sym_data;
-                end
+                sym_data_q <= sym_data;
             end
         end
 
@@ -343,11 +362,9 @@ module pdcch_spine
                 beam_state_q <= '0;
             end else begin
                 beam_valid_q <= loop_beam_valid;
-                if (loop_beam_valid) begin
-                    beam_tag_q <= loop_beam_tag;
-                    beam_index_q <= loop_beam_index;
-                    beam_state_q <= loop_beam_state;
-                end
+                beam_tag_q <= loop_beam_tag;
+                beam_index_q <= loop_beam_index;
+                beam_state_q <= loop_beam_state;
             end
         end
 
@@ -413,7 +430,7 @@ module pdcch_spine
         assign sum_in_tag[s] = sum_tag_q;
         assign sum_in[s] = sum_q;
 
-        // CPE correction repeater: cycle 14 of the round trip
+        // CPE correction repeater: cycle 15 of the round trip
         logic        corr_valid_q;
         logic [1:0]  corr_tag_q;
         logic [31:0] corr_phase_q;
@@ -425,10 +442,8 @@ module pdcch_spine
                 corr_phase_q <= '0;
             end else begin
                 corr_valid_q <= corr_valid;
-                if (corr_valid) begin
-                    corr_tag_q <= corr_tag;
-                    corr_phase_q <= corr_phase;
-                end
+                corr_tag_q <= corr_tag;
+                corr_phase_q <= corr_phase;
             end
         end
 
@@ -453,10 +468,8 @@ module pdcch_spine
             end else begin
                 cfg_wr_q <= cfg_wr;
                 stat_valid_q <= slice_cfg_stat_valid[s];
-                if (cfg_wr) begin
-                    cfg_addr_q <= cfg_addr;
-                    cfg_wdata_q <= cfg_wdata[s];
-                end
+                cfg_addr_q <= cfg_addr;
+                cfg_wdata_q <= cfg_wdata[s];
             end
         end
 
@@ -479,8 +492,10 @@ module pdcch_spine
     spine_beam u_beam (
         .clk            (clk),
         .reset_n        (reset_beam_n),
+        .input_reset_n  (reset_beam_input_n),
         .scan_en        (scan_en),
-        .core_reset_n   (core_reset_n),
+        .port_rst_n     (rst_n),
+        .test_mode      (test_mode),
         .beam_valid     (beam_valid),
         .beam_ready     (beam_ready),
         .beam_data      (beam_data[18:0]),
@@ -619,29 +634,26 @@ module pdcch_spine
     );
 
     // LLR MERGE
-    // tvalid falls in the cycle reset asserts. tready is gated the same way, so the merge never counts a
-    // beat that the port did not transfer.
-    logic llr_tvalid_merge;
-
     spine_llr u_llr (
-        .clk        (clk),
-        .rst_n      (reset_llr_n),
-        .scan_en    (scan_en),
-        .in_valid   (llr_in_valid),
-        .in_data    (llr_in_data),
-        .in_keep    (llr_in_keep),
-        .in_last    (llr_in_last),
-        .in_user    (llr_in_user),
-        .credit     (llr_credit),
-        .llr_tvalid (llr_tvalid_merge),
-        .llr_tready (llr_tready & core_reset_n),
-        .llr_tdata  (llr_tdata),
-        .llr_tkeep  (llr_tkeep),
-        .llr_tlast  (llr_tlast),
-        .llr_tuser  (llr_tuser)
+        .clk          (clk),
+        .rst_n        (reset_llr_n),
+        .output_rst_n (reset_llr_output_n),
+        .port_rst_n   (rst_n),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .in_valid     (llr_in_valid),
+        .in_data      (llr_in_data),
+        .in_keep      (llr_in_keep),
+        .in_last      (llr_in_last),
+        .in_user      (llr_in_user),
+        .credit       (llr_credit),
+        .llr_tvalid   (llr_tvalid),
+        .llr_tready   (llr_tready),
+        .llr_tdata    (llr_tdata),
+        .llr_tkeep    (llr_tkeep),
+        .llr_tlast    (llr_tlast),
+        .llr_tuser    (llr_tuser)
     );
-
-    assign llr_tvalid = llr_tvalid_merge & core_reset_n;
 
     // ROUND-TRIP CHECK
     // From the cycle the last needed partial sum of a symbol sits in its input register to the cycle its
@@ -700,7 +712,7 @@ module pdcch_spine
         end
     end
 
-    a_round_trip: assert property (@(posedge clk) disable iff (!reset_check_n) check_wait_q |-> check_count_q <= 5'd15)
+    a_round_trip: assert property (@(posedge clk) disable iff (reset_check_n !== 1'b1) check_wait_q |-> check_count_q <= 5'd15)
         else $error("CPE correction later than 15 cycles after the last needed partial sum");
 
 endmodule

@@ -4,8 +4,10 @@ module spine_beam
 (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             input_reset_n,    // a copy of reset_n beside the input register
     input  logic             scan_en,
-    input  logic             core_reset_n,     // synchronizer output, closes the ready as reset asserts
+    input  logic             port_rst_n,       // core reset port, for the ready's own synchronizer
+    input  logic             test_mode,
 
     // Beam command port
     input  logic             beam_valid,
@@ -42,19 +44,22 @@ module spine_beam
     // INPUT REGISTER
     logic        command_valid;
     logic [18:0] command_data;
+    logic [13:0] command_symbols;
     logic        forward;
 
     spine_beam_input u_input (
-        .clk           (clk),
-        .reset_n       (reset_n),
-        .core_reset_n  (core_reset_n),
-        .configured    (configured),
-        .beam_valid    (beam_valid),
-        .beam_ready    (beam_ready),
-        .beam_data     (beam_data),
-        .command_valid (command_valid),
-        .command_data  (command_data),
-        .forward       (forward)
+        .clk             (clk),
+        .reset_n         (input_reset_n),
+        .port_rst_n      (port_rst_n),
+        .test_mode       (test_mode),
+        .configured      (configured),
+        .beam_valid      (beam_valid),
+        .beam_ready      (beam_ready),
+        .beam_data       (beam_data),
+        .command_valid   (command_valid),
+        .command_data    (command_data),
+        .command_symbols (command_symbols),
+        .forward         (forward)
     );
 
     logic [7:0] command_panel;
@@ -142,12 +147,10 @@ module spine_beam
 
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            if (command_symbol > 4'd13) begin
-                active_now[c] = 1'b0;
-            end else if (apply) begin
-                active_now[c] = shadow_symbols[c][command_symbol];
+            if (apply) begin
+                active_now[c] = |(shadow_symbols[c] & command_symbols);
             end else begin
-                active_now[c] = active_symbols_q[c][command_symbol];
+                active_now[c] = |(active_symbols_q[c] & command_symbols);
             end
         end
     end

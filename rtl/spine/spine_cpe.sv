@@ -144,13 +144,14 @@ module spine_cpe (
     end
 
     // PANEL TOTALS, CYCLE 3
-    // The negated total is formed beside the total rather than after it, to
-    // keep the magnitude out of the carry chain of cycle 3.
+    // The negated total is formed beside the total rather than after it, and
+    // the choice between them waits for the next cycle, to keep the magnitude
+    // out of the carry chain of cycle 3.
     logic        total_clk;
     logic        total_valid_q;
     logic [1:0]  total_tag_q;
-    logic [12:4] stage_valid;
-    logic [1:0]  stage_tag [4:12];
+    logic [13:4] stage_valid;
+    logic [1:0]  stage_tag [4:13];
 
     clock_gate u_total_gate (
         .clk         (clk),
@@ -171,8 +172,8 @@ module spine_cpe (
 
     logic signed [26:0] total_i [PANELS];
     logic signed [26:0] total_q [PANELS];
-    logic        [26:0] magnitude_i [PANELS];
-    logic        [26:0] magnitude_q [PANELS];
+    logic        [26:0] negated_i [PANELS];
+    logic        [26:0] negated_q [PANELS];
     logic        [15:0] phase [PANELS];
 
     for (genvar p = 0; p < PANELS; p++) begin : g_total
@@ -196,28 +197,28 @@ module spine_cpe (
         assign minus_q = ~term_q[0] + ~term_q[1] + ~term_q[2] + ~term_q[3] + 27'sd4;
 
         always_ff @(posedge total_clk) begin
-            total_i[p]     <= plus_i;
-            total_q[p]     <= plus_q;
-            magnitude_i[p] <= plus_i[26] ? minus_i : plus_i;
-            magnitude_q[p] <= plus_q[26] ? minus_q : plus_q;
+            total_i[p]   <= plus_i;
+            total_q[p]   <= plus_q;
+            negated_i[p] <= minus_i;
+            negated_q[p] <= minus_q;
         end
 
         spine_cpe_cordic u_cordic (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .total_i     (total_i[p]),
-            .total_q     (total_q[p]),
-            .magnitude_i (magnitude_i[p]),
-            .magnitude_q (magnitude_q[p]),
-            .phase_load  (stage_valid[12]),
-            .phase       (phase[p])
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .total_i    (total_i[p]),
+            .total_q    (total_q[p]),
+            .negated_i  (negated_i[p]),
+            .negated_q  (negated_q[p]),
+            .phase_load (stage_valid[13]),
+            .phase      (phase[p])
         );
     end
 
-    // VALID AND TAG PIPELINE, CYCLES 4 TO 13
+    // VALID AND TAG PIPELINE, CYCLES 4 TO 14
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            for (int c = 4; c <= 12; c++) begin
+            for (int c = 4; c <= 13; c++) begin
                 stage_valid[c] <= 1'b0;
                 stage_tag[c]   <= 2'd0;
             end
@@ -226,13 +227,13 @@ module spine_cpe (
         end else begin
             stage_valid[4] <= total_valid_q;
             stage_tag[4]   <= total_tag_q;
-            for (int c = 5; c <= 12; c++) begin
+            for (int c = 5; c <= 13; c++) begin
                 stage_valid[c] <= stage_valid[c-1];
                 stage_tag[c]   <= stage_tag[c-1];
             end
-            corr_valid <= stage_valid[12];
-            if (stage_valid[12]) begin
-                corr_tag <= stage_tag[12];
+            corr_valid <= stage_valid[13];
+            if (stage_valid[13]) begin
+                corr_tag <= stage_tag[13];
             end
         end
     end
@@ -240,7 +241,7 @@ module spine_cpe (
     assign corr_phase = {phase[1], phase[0]};
 
     // ASSERTIONS
-    a_open_when_idle : assert property (@(posedge clk) disable iff (!rst_n) open_valid |-> !open_q)
+    a_open_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_valid |-> !open_q)
         else $error("spine_cpe: open_valid while a collection is open");
 
 endmodule

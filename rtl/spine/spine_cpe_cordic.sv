@@ -5,10 +5,10 @@ module spine_cpe_cordic (
 
     input  logic signed [26:0] total_i,      // stage 3 registers
     input  logic signed [26:0] total_q,
-    input  logic        [26:0] magnitude_i,  // |total_i|
-    input  logic        [26:0] magnitude_q,
+    input  logic        [26:0] negated_i,    // -total_i
+    input  logic        [26:0] negated_q,
 
-    input  logic               phase_load,   // stage 12 holds a valid result
+    input  logic               phase_load,   // stage 13 holds a valid result
     output logic        [15:0] phase
 );
 
@@ -19,12 +19,15 @@ module spine_cpe_cordic (
         16'd326,  16'd163,  16'd81,   16'd41
     };
 
-    // STAGE 4: NORMALIZATION AND OCTANT FOLD
+    // STAGE 4: MAGNITUDE AND NORMALIZATION SHIFT
+    logic [26:0]        magnitude_i;
+    logic [26:0]        magnitude_q;
     logic [26:0]        magnitude;
     logic [4:0]         shift;
-    logic signed [11:0] short_i;
-    logic signed [11:0] short_q;
+    logic               zero_q;
 
+    assign magnitude_i = total_i[26] ? negated_i : total_i;
+    assign magnitude_q = total_q[26] ? negated_q : total_q;
     assign magnitude = magnitude_i | magnitude_q;
 
     always_comb begin
@@ -38,9 +41,18 @@ module spine_cpe_cordic (
 
     // The shift leaves at most 11 magnitude bits, so the upper bits of the
     // shifted totals are sign copies.
-    assign short_i = 12'(total_i >>> shift);
-    assign short_q = 12'(total_q >>> shift);
+    logic signed [11:0] short_i;
+    logic signed [11:0] short_q;
+    logic               negative_i;
 
+    always_ff @(posedge clk) begin
+        short_i    <= 12'(total_i >>> shift);
+        short_q    <= 12'(total_q >>> shift);
+        negative_i <= total_i[26];
+        zero_q     <= magnitude == 27'd0;
+    end
+
+    // STAGE 5: OCTANT FOLD
     logic [11:0] fold_a;                     // |x| after the shift, 0 to 2048
     logic [11:0] fold_b;                     // |y| after the shift
     logic        fold_o2;
@@ -50,12 +62,12 @@ module spine_cpe_cordic (
     always_ff @(posedge clk) begin
         fold_a    <= short_i[11] ? 12'(-short_i) : 12'(short_i);
         fold_b    <= short_q[11] ? 12'(-short_q) : 12'(short_q);
-        fold_o2   <= total_i[26];
-        fold_o1   <= total_i[26] ? (!short_q[11] && short_q != 12'sd0) : short_q[11];
-        fold_zero <= magnitude == 27'd0;
+        fold_o2   <= negative_i;
+        fold_o1   <= negative_i ? (!short_q[11] && short_q != 12'sd0) : short_q[11];
+        fold_zero <= zero_q;
     end
 
-    // STAGE 5: OCTANT SWAP AND ITERATION 0
+    // STAGE 6: OCTANT SWAP AND ITERATION 0
     // After the fold y is never negative, so iteration 0 always rotates the
     // same way and gives x = a + b, y = min(a, b) - max(a, b) whichever of a
     // and b is larger. The swap flag o0 comes from the same comparison.
@@ -81,9 +93,9 @@ module spine_cpe_cordic (
         zero[1]   <= fold_zero;
     end
 
-    // STAGES 6 TO 12: ITERATIONS 1 TO 7
+    // STAGES 7 TO 13: ITERATIONS 1 TO 7
     // The octant offsets are folded into the start value of z, and a mirrored
-    // octant (o0) turns every step round, so stage 13 holds the final phase
+    // octant (o0) turns every step round, so stage 14 holds the final phase
     // without a further adder. After iteration 0 the start value is
     // 32768*o2 - 16384*o1 + 8192 modulo 2^16.
     for (genvar i = 1; i < ITERATIONS - 1; i++) begin : g_iteration
@@ -111,7 +123,7 @@ module spine_cpe_cordic (
         end
     end
 
-    // STAGE 13: ITERATION 8 INTO THE PHASE REGISTER
+    // STAGE 14: ITERATION 8 INTO THE PHASE REGISTER
     logic        last_up;
     logic [15:1] last_z;
 

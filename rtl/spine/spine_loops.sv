@@ -147,7 +147,8 @@ module spine_loops
     // Only the Q parts of timing and frequency, the Doppler and the energy
     // figures feed the loops, so the I parts are not taken. The beam number
     // is decoded on the way in to keep the decoder out of the accumulator
-    // stage.
+    // stage. The figures follow the input registers, which hold each report,
+    // because the hit bits alone decide whether they are added.
     logic [7:0]         report_hit [SLICES];
     logic signed [15:0] report_timing_q [SLICES];
     logic signed [15:0] report_freq_q [SLICES];
@@ -164,45 +165,87 @@ module spine_loops
         end
 
         always_ff @(posedge clk) begin
-            if (accept[s]) begin
-                report_timing_q[s] <= trk_data[s][31:16];
-                report_freq_q[s]   <= trk_data[s][63:48];
-                report_doppler[s]  <= trk_data[s][79:64];
-                report_energy[s]   <= trk_data[s][95:80];
-            end
+            report_timing_q[s] <= trk_data[s][31:16];
+            report_freq_q[s]   <= trk_data[s][63:48];
+            report_doppler[s]  <= trk_data[s][79:64];
+            report_energy[s]   <= trk_data[s][95:80];
         end
     end
 
     // ACCUMULATORS
+    // A beam's reports of one cycle are added first and reach its total a
+    // cycle later. The update window leaves eight cycles from the release to
+    // the first read, so the extra stage lands every report of a symbol before
+    // its beam is read. Slices 0 and 1, and 2 and 3, are added once for all
+    // beams, so that each beam picks one term per pair and adds two.
     totals_t    totals [BEAMS];
     logic [7:0] read_select;                 // one-hot copy of sweep_index while reading
+    totals_t    report [SLICES];
+    totals_t    pair_sum [2];
+
+    always_comb begin
+        for (int s = 0; s < SLICES; s++) begin
+            report[s].timing_q = 18'(report_timing_q[s]);
+            report[s].freq_q   = 18'(report_freq_q[s]);
+            report[s].doppler  = 18'(report_doppler[s]);
+            report[s].energy   = 18'(report_energy[s]);
+        end
+        for (int p = 0; p < 2; p++) begin
+            pair_sum[p].timing_q = report[2*p].timing_q + report[2*p+1].timing_q;
+            pair_sum[p].freq_q   = report[2*p].freq_q + report[2*p+1].freq_q;
+            pair_sum[p].doppler  = report[2*p].doppler + report[2*p+1].doppler;
+            pair_sum[p].energy   = report[2*p].energy + report[2*p+1].energy;
+        end
+    end
 
     for (genvar b = 0; b < BEAMS; b++) begin : g_accumulate
         logic               hit [SLICES];
         logic               restart;
         logic               enable;
         logic               accumulate_clk;
-        logic signed [17:0] timing_q [SLICES];
-        logic signed [17:0] freq_q [SLICES];
-        logic signed [17:0] doppler [SLICES];
-        logic signed [17:0] energy [SLICES];
+        totals_t            term [2];
+        logic               added_valid_q;
+        totals_t            added_q;
         totals_t            base;
         totals_t            sum;
 
         always_comb begin
             for (int s = 0; s < SLICES; s++) begin
                 hit[s] = report_hit[s][b];
-                timing_q[s] = hit[s] ? 18'(report_timing_q[s]) : 18'sd0;
-                freq_q[s] = hit[s] ? 18'(report_freq_q[s]) : 18'sd0;
-                doppler[s] = hit[s] ? 18'(report_doppler[s]) : 18'sd0;
-                energy[s] = hit[s] ? 18'(report_energy[s]) : 18'sd0;
+            end
+            for (int p = 0; p < 2; p++) begin
+                if (hit[2*p] && hit[2*p+1]) begin
+                    term[p] = pair_sum[p];
+                end else if (hit[2*p]) begin
+                    term[p] = report[2*p];
+                end else if (hit[2*p+1]) begin
+                    term[p] = report[2*p+1];
+                end else begin
+                    term[p] = '0;
+                end
             end
         end
 
+        // reports of this cycle, zero without a hit
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                added_valid_q <= 1'b0;
+            end else begin
+                added_valid_q <= hit[0] || hit[1] || hit[2] || hit[3];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            added_q.timing_q <= term[0].timing_q + term[1].timing_q;
+            added_q.freq_q   <= term[0].freq_q + term[1].freq_q;
+            added_q.doppler  <= term[0].doppler + term[1].doppler;
+            added_q.energy   <= term[0].energy + term[1].energy;
+        end
+
         // The sweep reads a beam and restarts it in the same cycle, keeping any
-        // report that lands then.
+        // reports that land then.
         assign restart = read_select[b];
-        assign enable = restart || hit[0] || hit[1] || hit[2] || hit[3] || !rst_n;
+        assign enable = restart || added_valid_q || !rst_n;
         assign base = restart ? '0 : sum;
 
         clock_gate u_accumulate_gate (
@@ -216,10 +259,10 @@ module spine_loops
             if (!rst_n) begin
                 sum <= '0;
             end else begin
-                sum.timing_q <= base.timing_q + timing_q[0] + timing_q[1] + timing_q[2] + timing_q[3];
-                sum.freq_q   <= base.freq_q + freq_q[0] + freq_q[1] + freq_q[2] + freq_q[3];
-                sum.doppler  <= base.doppler + doppler[0] + doppler[1] + doppler[2] + doppler[3];
-                sum.energy   <= base.energy + energy[0] + energy[1] + energy[2] + energy[3];
+                sum.timing_q <= base.timing_q + added_q.timing_q;
+                sum.freq_q   <= base.freq_q + added_q.freq_q;
+                sum.doppler  <= base.doppler + added_q.doppler;
+                sum.energy   <= base.energy + added_q.energy;
             end
         end
 
@@ -510,12 +553,12 @@ module spine_loops
     end
 
     // ASSERTIONS
-    a_release_known : assert property (@(posedge clk) disable iff (!rst_n)
+    a_release_known : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         release_valid |-> (queue[0].valid && !queue[0].released && queue[0].tag == release_tag)
                           || (queue[1].valid && !queue[1].released && queue[1].tag == release_tag))
         else $error("spine_loops: release of a symbol that was not opened");
 
-    a_queue_room : assert property (@(posedge clk) disable iff (!rst_n) open_valid |-> !queue[1].valid || start)
+    a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_valid |-> !queue[1].valid || start)
         else $error("spine_loops: a third symbol opened before the oldest update started");
 
 endmodule

@@ -156,6 +156,7 @@ module spine_regs_commit
     // Nine writes per slice, one a cycle: carrier 2s and its CORESETs, carrier 2s+1 and its CORESETs,
     // then the LLR shift, each in its APB register layout. The word is registered here, because the
     // select fans out to all 128 data bits and the repeaters beside the slices are a long wire away.
+    // Address and word change only with a write, so the repeaters need no enable.
     function automatic logic [31:0] carrier_word(input carrier_cfg_t value);
         return {value.nid, 8'd0, value.groups, 3'd0, value.enable};
     endfunction
@@ -185,14 +186,15 @@ module spine_regs_commit
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             cfg_wr_q <= 1'b0;
+            cfg_addr_q <= '0;
+            cfg_wdata_q <= '0;
         end else begin
             cfg_wr_q <= state_q == BROADCAST;
+            if (state_q == BROADCAST) begin
+                cfg_addr_q <= count_q;
+                cfg_wdata_q <= word;
+            end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        cfg_addr_q <= count_q;
-        cfg_wdata_q <= word;
     end
 
     assign cfg_wr = cfg_wr_q;
@@ -252,7 +254,7 @@ module spine_regs_commit
     end
 
     // CHECKS
-    a_broadcast_alone: assert property (@(posedge clk) disable iff (!reset_n) broadcast_busy |-> slices_idle)
+    a_broadcast_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) broadcast_busy |-> slices_idle)
         else $error("a slice took a symbol command during the configuration broadcast");
 
 endmodule
