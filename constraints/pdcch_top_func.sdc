@@ -34,6 +34,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
   # Functional mode: no scan shift.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: scan_en is static in functional mode and its setup is timed at 10 ns in the shift mode,
+  # so its paths to every scan-enable pin are not held to the functional clock here.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

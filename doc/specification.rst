@@ -376,6 +376,15 @@ The budget gives these rules:
 - SLVT cells are used only on named paths and stay within 25% of the cells
 - hold buffers stay under 7% of the cell area
 
+In practice a 13 x 14 product and the sum after it did not fit one stage at SS,
+so products are summed by weight in one stage and joined in the next, and
+rounding, saturation and wide selects get stages of their own. Placement ends
+with the flow's setup repair (sizing, Vt swap between RVT and LVT, buffering)
+on the legal placement, and the placed timing is judged after it. The flow
+leaves ``scan_en`` free so that shift paths get hold repair, and its copy of the
+functional SDC takes the scan-enable paths out of setup, because sign-off holds
+``scan_en`` at 0 in the functional mode and times it at 10 ns in the shift mode.
+
 Top ports
 ~~~~~~~~~
 

@@ -3,7 +3,9 @@
 # M4 and M6 pins land on the top's tracks in both orientations.
 set ::top_margin_x 1.728
 set ::top_margin_y 3.84
-set ::top_spine_width 40.176
+# The spine came out near 55,000 cells against the plan's 30,000, so it is 51.84 um wide (120 grid steps)
+# rather than the plan's 40, which keeps its fences near 60% full.
+set ::top_spine_width 51.84
 set ::top_channel_max 10.0
 
 proc snap_down {value grid} {
