@@ -475,7 +475,8 @@ def build_coresets3():
 
 def build_durations():
     case = Case("durations", 103, "CORESETs of 66, 24 and 6 RBs with durations 1, 3 and 2 "
-                "over three occasions.", **QUIET)
+                "over three occasions, then CORESETs spread over every symbol of two slots.",
+                **QUIET)
     nids = random_nids(case.rng)
     carriers = {
         0: (1, nids[0], [(0, 1, 2, 1, 2)]),
@@ -488,13 +489,30 @@ def build_durations():
     for slot in range(3):
         for symbol in range(3):
             case.symbol(slot, symbol, panel)
+
+    # CORESETs across the slot
+    case.beam_empty()
+    sweep = {}
+    for c in range(pm.CARRIERS):
+        coresets = []
+        for j in range(pm.CORESETS):
+            duration = 1 + (c + j) % 3
+            first = min((2 * c + 5 * j) % 14, 14 - duration)
+            coresets.append((j, 1, duration, first, (c + j) % pm.BEAMS))
+        sweep[c] = (3, nids[c], coresets)
+    case.configure(sweep)
+    case.commit()
+    for slot in (3, 4):
+        for symbol in range(14):
+            case.symbol(slot, symbol, panel)
     case.end()
     return case
 
 
 def build_edges():
     case = Case("edges", 104, "CORESETs at the lowest and highest groups, small and inactive "
-                "carriers, an overlap, and slices with no active carrier.")
+                "carriers, an overlap, slices with no active carrier, every CORESET alone "
+                "in the last group of an 11-group carrier, and CORESETs beyond their carrier.")
     nids = random_nids(case.rng)
     carriers = {
         0: (11, nids[0], [(0, 1, 1, 0, 0), (10, 1, 1, 0, 7)]),
@@ -518,6 +536,39 @@ def build_edges():
         case.symbol(slot, 0, panel, spare=case.rng.getrandbits(13))
         case.symbol(slot, 1, panel, spare=case.rng.getrandbits(13))
     case.symbol(1, 5, panel)
+
+    # each CORESET alone in the last group
+    case.beam_empty()
+    last_group = {}
+    for c in range(pm.CARRIERS):
+        coresets = [(10, 1, 1, j, (c + 3 * j) % pm.BEAMS) for j in range(pm.CORESETS)]
+        last_group[c] = (11, nids[c], coresets)
+    case.configure(last_group)
+    case.commit()
+    for slot in (2, 3):
+        for symbol in range(pm.CORESETS):
+            case.symbol(slot, symbol, panel)
+
+    # CORESETs beyond the carrier
+    # Software keeps a CORESET inside its carrier, but these lie past its four
+    # groups, own nothing and keep their counts until the carrier grows to 11.
+    case.beam_empty()
+    beyond = {}
+    for c in range(pm.CARRIERS):
+        coresets = [None] * pm.CORESETS
+        for k, (start, groups) in enumerate(((4, 2), (6, 2), (8, 3))):
+            j = (k + 2 * c) % pm.CORESETS
+            coresets[j] = (start, groups, 1, 0, (c + j) % pm.BEAMS)
+        beyond[c] = (4, nids[c], coresets)
+    case.configure(beyond)
+    case.commit()
+    case.symbol(4, 0, panel)
+    case.symbol(5, 0, panel)
+    case.beam_empty()
+    for c in range(pm.CARRIERS):
+        case.write(pm.addr_carrier(c), pm.encode_carrier(11, nids[c]))
+    case.commit()
+    case.symbol(6, 0, panel)
     case.end()
     return case
 
@@ -553,9 +604,12 @@ def build_withheld():
     case.wait_llr()
     case.symbol(1, 0, panel, late=(3,))
     case.idle(2000)
-    case.re_release(3)
-    case.wait_llr()
+    # Command 2 goes out while slice 3 is still held, so that slice 3's late sums
+    # and reports of symbol 1 meet the open collection of symbol 2 and must be
+    # dropped by their tag.
     case.symbol(2, 0, panel)
+    case.idle(100)
+    case.re_release(3)
     case.end()
     return case
 
