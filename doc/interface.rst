@@ -134,6 +134,13 @@ Ordering rules where requests meet
 Resets
 ------
 
+The core registers reset synchronously behind the reset synchronizers and a
+pipeline, so each reset must be held while its clock runs: ``rst_n`` low for at
+least 8 ``clk`` cycles and ``presetn`` low for at least 2 ``pclk`` cycles. A
+shorter ``rst_n`` pulse can leave ``beam_ready`` high for a cycle before the
+automatic commit, because the port's own synchronizer releases before the reset
+has reached the spine's configuration flag.
+
 ``rst_n`` alone clears every core register of the spine and the slices: history
 counts, beam state, loop filters, shadow configuration, FIFOs and status. The
 APB registers keep their contents. After the core leaves reset it requests a full
