@@ -288,18 +288,19 @@ CORESET with beam b and over both ports of that CORESET's panel:
 +----------+--------------------------------------------------+---------------+------------------------+
 | Figure   | Term                                             | When          | Reported               |
 +==========+==================================================+===============+========================+
-| timing   | ``cmulc(h[j], h[j-1]) >>> 12`` per component     | j >= 1 in the | ``sat16(acc >>> 8)``   |
-|          |                                                  | group         | per component          |
+| timing   | ``cmulc(h[j], h[j-1])Q >>> 12``                  | j >= 1 in the | ``sat16(acc >>> 8)``   |
+|          |                                                  | group         |                        |
 +----------+--------------------------------------------------+---------------+------------------------+
-| freq     | the CPE term t                                   | n >= 1        | ``sat16(acc >>> 6)``   |
-|          |                                                  |               | per component          |
+| freq     | Q of the CPE term t                              | n >= 1        | ``sat16(acc >>> 6)``   |
 +----------+--------------------------------------------------+---------------+------------------------+
 | doppler  | ``|hI - H1I| + |hQ - H1Q|``                      | n >= 1        | ``sat16(acc >>> 6)``   |
 +----------+--------------------------------------------------+---------------+------------------------+
 | energy   | ``|hI| + |hQ|``                                  | n >= 1        | ``sat16(acc >>> 6)``   |
 +----------+--------------------------------------------------+---------------+------------------------+
 
-The accumulators start at zero in each symbol and are wide enough not to wrap.
+Timing and frequency are collected and reported as their Q component only,
+because the loop filters use nothing but its sign. The accumulators start at
+zero in each symbol and are wide enough not to wrap.
 h[j-1] is the previous pilot of the same group and port. A slice reports all
 eight beams at the end of every pilot pass, with zeros for beams it did not see.
 

@@ -261,8 +261,7 @@ spine adds the slice number.
 +------------------+-----+------+------------------------------------------------------------------+
 | trk_beam         | out | 3    |                                                                  |
 +------------------+-----+------+------------------------------------------------------------------+
-| trk_data         | out | 96   | 15:0 timing I, 31:16 timing Q, 47:32 freq I, 63:48 freq Q,       |
-|                  |     |      | 79:64 doppler, 95:80 energy                                      |
+| trk_data         | out | 64   | 15:0 timing Q, 31:16 freq Q, 47:32 doppler, 63:48 energy         |
 +------------------+-----+------+------------------------------------------------------------------+
 | cpe_sum_valid    | out | 1    | partial sums of the pilot pass                                   |
 +------------------+-----+------+------------------------------------------------------------------+

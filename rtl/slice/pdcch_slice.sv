@@ -38,7 +38,7 @@ module pdcch_slice
     output logic         trk_valid,
     output logic [1:0]   trk_tag,
     output logic [2:0]   trk_beam,
-    output logic [95:0]  trk_data,
+    output logic [63:0]  trk_data,
 
     // COMMON PHASE
     output logic         cpe_sum_valid,
@@ -286,7 +286,7 @@ module pdcch_slice
     logic [LANES-1:0][27:0] tk_h;
     logic [LANES-1:0][27:0] tk_h1;
     logic [1:0]             tk_count;
-    logic [1:0][31:0]       tk_freq;
+    logic [1:0][15:0]       tk_freq;
 
     slice_chest u_chest (
         .clk            (clk),

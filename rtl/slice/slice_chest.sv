@@ -48,7 +48,7 @@ module slice_chest
     output logic [LANES-1:0][27:0]       tk_h,
     output logic [LANES-1:0][27:0]       tk_h1,
     output logic [1:0]                   tk_count,
-    output logic [1:0][31:0]             tk_freq,
+    output logic [1:0][15:0]             tk_freq,
 
     // SUMS TO CONTROL
     output logic                         sums_done,
@@ -502,11 +502,11 @@ module slice_chest
         end
     end
 
-    // The tracker takes the CPE terms as its frequency figure.
+    // The tracker takes the Q part of the CPE terms as its frequency figure.
     always_comb begin
         tk_freq = '0;
         for (int e = 0; e < NQ; e++) begin
-            tk_freq[e] = cpe_terms[e];
+            tk_freq[e] = cpe_terms[e][31:16];
         end
     end
 

@@ -15,7 +15,7 @@ module slice_tracker
     input  logic [LANES-1:0][27:0] tk_h,
     input  logic [LANES-1:0][27:0] tk_h1,
     input  logic [1:0]             tk_count,
-    input  logic [1:0][31:0]       tk_freq,         // CPE terms per unit, three cycles after the pilot
+    input  logic [1:0][15:0]       tk_freq,         // CPE term Q per unit, three cycles after the pilot
 
     output logic                   tracker_done,
     input  logic                   report_go,
@@ -23,7 +23,7 @@ module slice_tracker
     output logic                   trk_valid,
     output logic [1:0]             trk_tag,
     output logic [2:0]             trk_beam,
-    output logic [95:0]            trk_data
+    output logic [63:0]            trk_data
 );
 
     // At most two ports of the serving panel arrive per transfer.
@@ -34,10 +34,9 @@ module slice_tracker
     // unsigned) then need 27 bits.
     localparam int ACC_W = 27;
 
+    // The loops use only the Q parts of timing and frequency.
     typedef struct packed {
-        logic signed [ACC_W-1:0] timing_i;
         logic signed [ACC_W-1:0] timing_q;
-        logic signed [ACC_W-1:0] freq_i;
         logic signed [ACC_W-1:0] freq_q;
         logic signed [ACC_W-1:0] doppler;
         logic signed [ACC_W-1:0] energy;
@@ -115,26 +114,19 @@ module slice_tracker
         return result;
     endfunction
 
-    // Real and imaginary parts are first added part by part, so that the next
-    // stage joins three words.
+    // The two cross products are first subtracted part by part, so that the
+    // next stage joins three words.
     typedef struct packed {
         logic signed [18:0] top;
         logic signed [19:0] middle;
         logic signed [19:0] bottom;
     } split_sum_t;
 
-    function automatic split_sum_t add_parts(input split_product_t a, input split_product_t b,
-                                             input logic subtract);
+    function automatic split_sum_t subtract_parts(input split_product_t a, input split_product_t b);
         split_sum_t result;
-        if (subtract) begin
-            result.top = 19'(a.top) - 19'(b.top);
-            result.middle = 20'(a.middle) - 20'(b.middle);
-            result.bottom = 20'(a.bottom) - 20'(b.bottom);
-        end else begin
-            result.top = 19'(a.top) + 19'(b.top);
-            result.middle = 20'(a.middle) + 20'(b.middle);
-            result.bottom = 20'(a.bottom) + 20'(b.bottom);
-        end
+        result.top = 19'(a.top) - 19'(b.top);
+        result.middle = 20'(a.middle) - 20'(b.middle);
+        result.bottom = 20'(a.bottom) - 20'(b.bottom);
         return result;
     endfunction
 
@@ -152,7 +144,6 @@ module slice_tracker
     // the same port is the oldest of the last SLOTS transfers. A queue replaces
     // the port select that would sit in front of the multipliers.
     logic [UNITS-1:0][SLOTS-1:0][27:0] previous;
-    logic [UNITS-1:0][SLOTS-1:0][27:0] previous_copy;   // for the cross products
 
     // OPERANDS AND PARTIAL PRODUCTS
     // The frequency figure is the CPE term, which the chest computes for the
@@ -168,9 +159,8 @@ module slice_tracker
     logic [2:0] s2_beam;
 
     // enables, one copy per figure to keep their load small
-    logic [UNITS-1:0][1:0] s2_timing_en;
-    logic [UNITS-1:0][3:0] s2_count_en;
-    logic [UNITS-1:0][16:0] s2_timing_i;
+    logic [UNITS-1:0]       s2_timing_en;
+    logic [UNITS-1:0][2:0]  s2_count_en;
     logic [UNITS-1:0][16:0] s2_timing_q;
     logic [UNITS-1:0][15:0] s2_doppler;
     logic [UNITS-1:0][14:0] s2_energy;
@@ -207,15 +197,11 @@ module slice_tracker
         logic signed [13:0] h_q;
         logic signed [13:0] p_i;
         logic signed [13:0] p_q;
-        logic signed [13:0] c_i;
-        logic signed [13:0] c_q;
         logic signed [13:0] r_i;
         logic signed [13:0] r_q;
 
         logic               s1_timing_en;
         logic               s1_count_en;
-        split_product_t     s1_ii;
-        split_product_t     s1_qq;
         split_product_t     s1_qi;
         split_product_t     s1_iq;
         logic signed [14:0] s1_diff_i;
@@ -223,7 +209,6 @@ module slice_tracker
         logic [14:0]        s1_energy;
         logic               sp_timing_en;
         logic               sp_count_en;
-        split_sum_t         sp_timing_i;
         split_sum_t         sp_timing_q;
         logic signed [14:0] sp_diff_i;
         logic signed [14:0] sp_diff_q;
@@ -245,15 +230,13 @@ module slice_tracker
         if (SLOTS == 1) begin : g_single
             always_ff @(posedge clk) begin
                 if (tk_valid) begin
-                    previous[unit][0]      <= tk_h[lane];
-                    previous_copy[unit][0] <= tk_h[lane];
+                    previous[unit][0] <= tk_h[lane];
                 end
             end
         end else begin : g_queue
             always_ff @(posedge clk) begin
                 if (tk_valid) begin
-                    previous[unit]      <= {tk_h[lane], previous[unit][SLOTS-1:1]};
-                    previous_copy[unit] <= {tk_h[lane], previous_copy[unit][SLOTS-1:1]};
+                    previous[unit] <= {tk_h[lane], previous[unit][SLOTS-1:1]};
                 end
             end
         end
@@ -262,8 +245,6 @@ module slice_tracker
         assign h_q     = tk_h[lane][27:14];
         assign p_i     = previous[unit][0][13:0];
         assign p_q     = previous[unit][0][27:14];
-        assign c_i     = previous_copy[unit][0][13:0];
-        assign c_q     = previous_copy[unit][0][27:14];
         assign r_i     = tk_h1[lane][13:0];
         assign r_q     = tk_h1[lane][27:14];
 
@@ -281,16 +262,14 @@ module slice_tracker
                 s1_count_en        <= tk_valid && tk_ctx.owned && serving && (tk_count != 2'd0);
                 sp_timing_en       <= s1_timing_en;
                 sp_count_en        <= s1_count_en;
-                s2_timing_en[unit] <= {2{sp_timing_en}};
-                s2_count_en[unit]  <= {4{sp_count_en}};
+                s2_timing_en[unit] <= sp_timing_en;
+                s2_count_en[unit]  <= {3{sp_count_en}};
             end
         end
 
         always_ff @(posedge clk) begin
-            s1_ii <= multiply(h_i, p_i);
-            s1_qq <= multiply(h_q, p_q);
-            s1_qi <= multiply(h_q, c_i);
-            s1_iq <= multiply(h_i, c_q);
+            s1_qi <= multiply(h_q, p_i);
+            s1_iq <= multiply(h_i, p_q);
 
             s1_diff_i     <= 15'(prefix_add(32'(h_i), ~32'(r_i), 1'b1));
             s1_diff_q     <= 15'(prefix_add(32'(h_q), ~32'(r_q), 1'b1));
@@ -298,8 +277,7 @@ module slice_tracker
         end
 
         always_ff @(posedge clk) begin
-            sp_timing_i <= add_parts(s1_ii, s1_qq, 1'b0);
-            sp_timing_q <= add_parts(s1_qi, s1_iq, 1'b1);
+            sp_timing_q <= subtract_parts(s1_qi, s1_iq);
             sp_diff_i   <= s1_diff_i;
             sp_diff_q   <= s1_diff_q;
             sp_energy   <= s1_energy;
@@ -307,12 +285,9 @@ module slice_tracker
 
         // TERMS
         always_ff @(posedge clk) begin
-            logic signed [29:0] timing_i;
             logic signed [29:0] timing_q;
-            timing_i = 30'(join_parts(sp_timing_i, 32'd0));
             timing_q = 30'(join_parts(sp_timing_q, 32'd0));
 
-            s2_timing_i[unit] <= 17'(timing_i >>> 12);
             s2_timing_q[unit] <= 17'(timing_q >>> 12);
             s2_doppler[unit]  <= 16'(prefix_add(32'(magnitude(sp_diff_i)), 32'(magnitude(sp_diff_q)), 1'b0));
             s2_energy[unit]   <= sp_energy;
@@ -330,31 +305,23 @@ module slice_tracker
     always_comb begin
         unit_term = '0;
         for (int unit = 0; unit < UNITS; unit++) begin
-            if (s2_timing_en[unit][0]) begin
-                unit_term[unit].timing_i = ACC_W'($signed(s2_timing_i[unit]));
-            end
-            if (s2_timing_en[unit][1]) begin
+            if (s2_timing_en[unit]) begin
                 unit_term[unit].timing_q = ACC_W'($signed(s2_timing_q[unit]));
             end
             if (s2_count_en[unit][0]) begin
-                unit_term[unit].freq_i = ACC_W'($signed(tk_freq[unit][15:0]));
+                unit_term[unit].freq_q = ACC_W'($signed(tk_freq[unit]));
             end
             if (s2_count_en[unit][1]) begin
-                unit_term[unit].freq_q = ACC_W'($signed(tk_freq[unit][31:16]));
-            end
-            if (s2_count_en[unit][2]) begin
                 unit_term[unit].doppler = ACC_W'(s2_doppler[unit]);
             end
-            if (s2_count_en[unit][3]) begin
+            if (s2_count_en[unit][2]) begin
                 unit_term[unit].energy = ACC_W'(s2_energy[unit]);
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        pair.timing_i <= ACC_W'(prefix_add(32'(unit_term[0].timing_i), 32'(unit_term[1].timing_i), 1'b0));
         pair.timing_q <= ACC_W'(prefix_add(32'(unit_term[0].timing_q), 32'(unit_term[1].timing_q), 1'b0));
-        pair.freq_i   <= ACC_W'(prefix_add(32'(unit_term[0].freq_i), 32'(unit_term[1].freq_i), 1'b0));
         pair.freq_q   <= ACC_W'(prefix_add(32'(unit_term[0].freq_q), 32'(unit_term[1].freq_q), 1'b0));
         pair.doppler  <= ACC_W'(prefix_add(32'(unit_term[0].doppler), 32'(unit_term[1].doppler), 1'b0));
         pair.energy   <= ACC_W'(prefix_add(32'(unit_term[0].energy), 32'(unit_term[1].energy), 1'b0));
@@ -385,9 +352,7 @@ module slice_tracker
         end
     end
 
-    assign updated.timing_i = ACC_W'(prefix_add(32'(current.timing_i), 32'(pair.timing_i), 1'b0));
     assign updated.timing_q = ACC_W'(prefix_add(32'(current.timing_q), 32'(pair.timing_q), 1'b0));
-    assign updated.freq_i   = ACC_W'(prefix_add(32'(current.freq_i), 32'(pair.freq_i), 1'b0));
     assign updated.freq_q   = ACC_W'(prefix_add(32'(current.freq_q), 32'(pair.freq_q), 1'b0));
     assign updated.doppler  = ACC_W'(prefix_add(32'(current.doppler), 32'(pair.doppler), 1'b0));
     assign updated.energy   = ACC_W'(prefix_add(32'(current.energy), 32'(pair.energy), 1'b0));
@@ -462,9 +427,7 @@ module slice_tracker
                 trk_data <= {sat16(report.energy >>> 6),
                              sat16(report.doppler >>> 6),
                              sat16(report.freq_q >>> 6),
-                             sat16(report.freq_i >>> 6),
-                             sat16(report.timing_q >>> 8),
-                             sat16(report.timing_i >>> 8)};
+                             sat16(report.timing_q >>> 8)};
             end
         end
     end

@@ -68,7 +68,7 @@ module pdcch_spine
     input  logic [3:0]          slice_trk_valid,
     input  logic [3:0][1:0]     slice_trk_tag,
     input  logic [3:0][2:0]     slice_trk_beam,
-    input  logic [3:0][95:0]    slice_trk_data,
+    input  logic [3:0][63:0]    slice_trk_data,
     input  logic [3:0]          slice_cpe_sum_valid,
     input  logic [3:0][1:0]     slice_cpe_sum_tag,
     input  logic [3:0][191:0]   slice_cpe_sum,
@@ -193,7 +193,7 @@ module pdcch_spine
     logic [3:0]          trk_in_valid;
     logic [3:0][1:0]     trk_in_tag;
     logic [3:0][2:0]     trk_in_beam;
-    logic [3:0][95:0]    trk_in_data;
+    logic [3:0][63:0]    trk_in_data;
     logic [3:0]          sum_in_valid;
     logic [3:0][1:0]     sum_in_tag;
     logic [3:0][191:0]   sum_in;
@@ -378,7 +378,7 @@ module pdcch_spine
         logic        trk_valid_q;
         logic [1:0]  trk_tag_q;
         logic [2:0]  trk_beam_q;
-        logic [95:0] trk_data_q;
+        logic [63:0] trk_data_q;
 
         clock_gate u_trk_gate (
             .clk         (clk),

@@ -12,7 +12,7 @@ module spine_loops
     input  logic [3:0]       trk_valid,
     input  logic [3:0][1:0]  trk_tag,
     input  logic [3:0][2:0]  trk_beam,
-    input  logic [3:0][95:0] trk_data,
+    input  logic [3:0][63:0] trk_data,
 
     input  logic             release_valid,
     input  logic [1:0]       release_tag,
@@ -144,11 +144,9 @@ module spine_loops
     end
 
     // REPORT REGISTERS
-    // Only the Q parts of timing and frequency, the Doppler and the energy
-    // figures feed the loops, so the I parts are not taken. The beam number
-    // is decoded on the way in to keep the decoder out of the accumulator
-    // stage. The figures follow the input registers, which hold each report,
-    // because the hit bits alone decide whether they are added.
+    // The beam number is decoded on the way in to keep the decoder out of the
+    // accumulator stage. The figures follow the input registers, which hold
+    // each report, because the hit bits alone decide whether they are added.
     logic [7:0]         report_hit [SLICES];
     logic signed [15:0] report_timing_q [SLICES];
     logic signed [15:0] report_freq_q [SLICES];
@@ -165,10 +163,10 @@ module spine_loops
         end
 
         always_ff @(posedge clk) begin
-            report_timing_q[s] <= trk_data[s][31:16];
-            report_freq_q[s]   <= trk_data[s][63:48];
-            report_doppler[s]  <= trk_data[s][79:64];
-            report_energy[s]   <= trk_data[s][95:80];
+            report_timing_q[s] <= trk_data[s][15:0];
+            report_freq_q[s]   <= trk_data[s][31:16];
+            report_doppler[s]  <= trk_data[s][47:32];
+            report_energy[s]   <= trk_data[s][63:48];
         end
     end
 

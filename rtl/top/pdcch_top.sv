@@ -87,7 +87,7 @@ module pdcch_top
     logic [3:0]         slice_trk_valid;
     logic [3:0][1:0]    slice_trk_tag;
     logic [3:0][2:0]    slice_trk_beam;
-    logic [3:0][95:0]   slice_trk_data;
+    logic [3:0][63:0]   slice_trk_data;
     logic [3:0]         slice_cpe_sum_valid;
     logic [3:0][1:0]    slice_cpe_sum_tag;
     logic [3:0][191:0]  slice_cpe_sum;
