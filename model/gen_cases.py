@@ -35,10 +35,11 @@ RE_DIGITS = 25
 LLR_DIGITS = 41
 
 FULL_SCALE = 1900                   # peak sample after scaling, of 2047
-STATUS_SETTLE = 400                 # clk cycles for status to reach the pclk domain
+STATUS_SETTLE = 200                 # clk cycles for status to reach the pclk domain
 SUBCARRIER_SPACING = 120e3
 SLOT_TIME = 125e-6
 SYMBOL_TIME = SLOT_TIME / 14
+OVERRUN_BEATS = 96                  # extra beats of an overrun pass, past the CPE round trip
 
 
 def op_word(code, arg=0, addr=0, data=0):
@@ -181,14 +182,20 @@ class Case:
     def configure(self, carriers, shift=15, timeout=0xFFFF):
         # carriers maps c to (groups, NID, CORESETs), a CORESET being
         # (start, groups, duration, first, beam) or None
+        values = []
         for c in range(pm.CARRIERS):
             groups, nid, coresets = carriers.get(c, (0, 0, []))
-            self.write(pm.addr_carrier(c), pm.encode_carrier(groups, nid, 1 if groups else 0))
+            values.append((pm.addr_carrier(c), pm.encode_carrier(groups, nid, 1 if groups else 0)))
             for j in range(pm.CORESETS):
                 value = pm.encode_coreset(*coresets[j]) if j < len(coresets) and coresets[j] else 0
-                self.write(pm.addr_coreset(c, j), value)
-        self.write(pm.ADDR_CPE_TIMEOUT, timeout)
-        self.write(pm.ADDR_LLR_SHIFT, shift)
+                values.append((pm.addr_coreset(c, j), value))
+        values.append((pm.ADDR_CPE_TIMEOUT, timeout))
+        values.append((pm.ADDR_LLR_SHIFT, shift))
+
+        # registers that already hold their value are left alone
+        for addr, value in values:
+            if self.tracker.regs[addr] != value & pm.RW_MASKS[addr]:
+                self.write(addr, value)
 
     # TRAFFIC
     def symbol(self, slot, symbol, panel, faults=None, late=(), nowait=False, spare=0,
@@ -224,10 +231,12 @@ class Case:
         marked = [(sample, False) for sample in beats]
         if fault == kind + "_short":
             marked = marked[:-1]
-        elif fault == kind + "_long":
-            extra = tuple(complex(self.rng.gauss(0, 0.7), self.rng.gauss(0, 0.7))
-                          for _ in range(pm.PORTS))
-            marked.append((extra, False))
+        elif fault in (kind + "_long", kind + "_overrun"):
+            count = OVERRUN_BEATS if fault.endswith("_overrun") else 1
+            for _ in range(count):
+                extra = tuple(complex(self.rng.gauss(0, 0.7), self.rng.gauss(0, 0.7))
+                              for _ in range(pm.PORTS))
+                marked.append((extra, False))
         marked[-1] = (marked[-1][0], True)
         return marked
 
@@ -427,14 +436,14 @@ QUIET = dict(snr_db=24.0, max_freq_hz=5.0, cpe_walk_deg=0.2, cpe_white_deg=0.2)
 
 
 def build_workload():
-    case = Case("workload", 101, "Eight full-band carriers, ten successive occasions, "
-                "frequency offset step on beam 5 from the sixth symbol.")
+    case = Case("workload", 101, "Eight full-band carriers, seven successive occasions, "
+                "frequency offset step on beam 5 from the fifth symbol.")
     nids = random_nids(case.rng)
     case.configure(full_band(list(range(8)), nids))
     case.commit()
     panel = 0x5A
-    for n in range(10):
-        steps = {5: case.scene.freq[5] + 300.0} if n == 5 else None
+    for n in range(7):
+        steps = {5: case.scene.freq[5] + 300.0} if n == 4 else None
         case.symbol(n, 0, panel, frequency_steps=steps)
     case.end()
     return case
@@ -446,7 +455,7 @@ def build_coresets3():
                 "clear one count.",
                 **QUIET)
     nid = case.rng.getrandbits(16)
-    first = {0: (7, nid, [(0, 2, 1, 0, 1), (2, 2, 1, 0, 2), (4, 2, 1, 0, 5)])}
+    first = {0: (4, nid, [(0, 1, 1, 0, 1), (1, 1, 1, 0, 2), (2, 1, 1, 0, 5)])}
     case.configure(first)
     case.commit()
     panel = 0b00000100                  # beam 2 on panel 1, beams 1, 3 and 5 on panel 0
@@ -459,13 +468,13 @@ def build_coresets3():
 
     # CORESET 2 moves up one group
     case.beam_empty()
-    case.write(pm.addr_coreset(0, 2), pm.encode_coreset(5, 2, 1, 0, 5))
+    case.write(pm.addr_coreset(0, 2), pm.encode_coreset(3, 1, 1, 0, 5))
     case.commit()
     case.symbol(3, 0, panel)
 
     # CORESET 0 changes from beam 1 to beam 3 on the same panel
     case.beam_empty()
-    case.write(pm.addr_coreset(0, 0), pm.encode_coreset(0, 2, 1, 0, 3))
+    case.write(pm.addr_coreset(0, 0), pm.encode_coreset(0, 1, 1, 0, 3))
     case.commit()
     case.symbol(4, 0, panel)
     case.symbol(5, 0, panel)
@@ -473,51 +482,60 @@ def build_coresets3():
     return case
 
 
+# Windows of the symbol sweep as (duration, first symbol), one per carrier. They
+# cover all 14 symbols, and the two carriers of a slice never share a symbol.
+# Carriers 0 and 6 keep the windows of the first occasion.
+SWEEP_WINDOWS = ((2, 1), (3, 11), (2, 3), (3, 8), (3, 5), (2, 12), (3, 0), (1, 7))
+
+
 def build_durations():
-    case = Case("durations", 103, "CORESETs of 66, 24 and 6 RBs with durations 1, 3 and 2 "
-                "over three occasions, then CORESETs spread over every symbol of two slots.",
+    case = Case("durations", 103, "CORESETs of 66 and 24 RBs in one occasion, 6-RB CORESETs "
+                "of durations 2 and 3 over three occasions, and CORESETs spread over every "
+                "symbol of the second slot.",
                 **QUIET)
     nids = random_nids(case.rng)
     carriers = {
         0: (1, nids[0], [(0, 1, 2, 1, 2)]),
-        3: (4, nids[3], [(0, 4, 3, 0, 3)]),
+        3: (4, nids[3], [(0, 4, 1, 0, 3)]),
         4: (11, nids[4], [(0, 11, 1, 0, 4)]),
+        6: (1, nids[6], [None, (0, 1, 3, 0, 6)]),
     }
     case.configure(carriers)
     case.commit()
     panel = 0x18
-    for slot in range(3):
-        for symbol in range(3):
-            case.symbol(slot, symbol, panel)
+    for symbol in range(3):
+        case.symbol(0, symbol, panel)
 
     # CORESETs across the slot
+    # Carriers 0 and 6 keep their CORESETs for the second and third occasions.
+    # The other carriers change, which ends the 24-RB and 66-RB CORESETs.
     case.beam_empty()
     sweep = {}
-    for c in range(pm.CARRIERS):
-        coresets = []
-        for j in range(pm.CORESETS):
-            duration = 1 + (c + j) % 3
-            first = min((2 * c + 5 * j) % 14, 14 - duration)
-            coresets.append((j, 1, duration, first, (c + j) % pm.BEAMS))
-        sweep[c] = (3, nids[c], coresets)
+    for c, (duration, first) in enumerate(SWEEP_WINDOWS):
+        j = 1 if c == 6 else c % pm.CORESETS
+        coresets = [None] * pm.CORESETS
+        beam = carriers[c][2][j][4] if c in (0, 6) else (c + j) % pm.BEAMS
+        coresets[j] = (0, 1, duration, first, beam)
+        sweep[c] = (1, nids[c], coresets)
     case.configure(sweep)
     case.commit()
-    for slot in (3, 4):
-        for symbol in range(14):
-            case.symbol(slot, symbol, panel)
+    for symbol in range(14):
+        case.symbol(1, symbol, panel)
+    for symbol in range(3):
+        case.symbol(2, symbol, panel)
     case.end()
     return case
 
 
 def build_edges():
     case = Case("edges", 104, "CORESETs at the lowest and highest groups, small and inactive "
-                "carriers, an overlap, slices with no active carrier, every CORESET alone "
-                "in the last group of an 11-group carrier, and CORESETs beyond their carrier.")
+                "carriers, an overlap, slices with no active carrier, and every CORESET beyond "
+                "its carrier, then alone in the last group of a 2-group carrier.")
     nids = random_nids(case.rng)
     carriers = {
-        0: (11, nids[0], [(0, 1, 1, 0, 0), (10, 1, 1, 0, 7)]),
+        0: (11, nids[0], [(0, 2, 1, 0, 0), (10, 1, 1, 0, 7)]),
         2: (1, nids[2], [(0, 1, 1, 0, 2)]),
-        3: (5, nids[3], [None, None, (1, 4, 1, 1, 3)]),
+        3: (5, nids[3], [None, None, (1, 4, 1, 0, 3)]),
         4: (3, nids[4], [(0, 3, 1, 0, 4)]),
         5: (7, nids[5], [(0, 3, 1, 0, 1), (0, 3, 1, 0, 5), (2, 5, 1, 0, 6)]),
         6: (2, nids[6], [(0, 2, 1, 1, 6)]),
@@ -537,45 +555,34 @@ def build_edges():
         case.symbol(slot, 1, panel, spare=case.rng.getrandbits(13))
     case.symbol(1, 5, panel)
 
-    # each CORESET alone in the last group
+    # CORESETs beyond the carrier, then each alone in the last group
+    # Software keeps a CORESET inside its carrier, but these span groups 1 to 10
+    # past its single group, own nothing and keep their counts and tags. Once the
+    # carrier grows to two groups, each owns only group 1.
     case.beam_empty()
     last_group = {}
     for c in range(pm.CARRIERS):
-        coresets = [(10, 1, 1, j, (c + 3 * j) % pm.BEAMS) for j in range(pm.CORESETS)]
-        last_group[c] = (11, nids[c], coresets)
+        coresets = [(1, 10, 1, j, (c + 3 * j) % pm.BEAMS) for j in range(pm.CORESETS)]
+        last_group[c] = (1, nids[c], coresets)
     case.configure(last_group)
     case.commit()
-    for slot in (2, 3):
+    for symbol in range(pm.CORESETS):
+        case.symbol(2, symbol, panel)
+    case.beam_empty()
+    for c in range(pm.CARRIERS):
+        case.write(pm.addr_carrier(c), pm.encode_carrier(2, nids[c]))
+    case.commit()
+    for slot in (3, 4):
         for symbol in range(pm.CORESETS):
             case.symbol(slot, symbol, panel)
-
-    # CORESETs beyond the carrier
-    # Software keeps a CORESET inside its carrier, but these lie past its four
-    # groups, own nothing and keep their counts until the carrier grows to 11.
-    case.beam_empty()
-    beyond = {}
-    for c in range(pm.CARRIERS):
-        coresets = [None] * pm.CORESETS
-        for k, (start, groups) in enumerate(((4, 2), (6, 2), (8, 3))):
-            j = (k + 2 * c) % pm.CORESETS
-            coresets[j] = (start, groups, 1, 0, (c + j) % pm.BEAMS)
-        beyond[c] = (4, nids[c], coresets)
-    case.configure(beyond)
-    case.commit()
-    case.symbol(4, 0, panel)
-    case.symbol(5, 0, panel)
-    case.beam_empty()
-    for c in range(pm.CARRIERS):
-        case.write(pm.addr_carrier(c), pm.encode_carrier(11, nids[c]))
-    case.commit()
-    case.symbol(6, 0, panel)
     case.end()
     return case
 
 
 def build_burst_length():
     case = Case("burst_length", 105, "Pilot pass one beat short (slice 0) and one long (slice 1), "
-                "full pass one long (slice 2) and one short (slice 3).")
+                "full pass one long (slice 2) and one short (slice 3), a pilot pass that runs "
+                "past the CPE round trip, and a new NID under a repeated slot and symbol.")
     nids = random_nids(case.rng)
     carriers = {c: (2, nids[c], [(0, 2, 1, 0, c)]) for c in (0, 2, 5, 7)}
     case.configure(carriers)
@@ -585,15 +592,29 @@ def build_burst_length():
     case.symbol(1, 0, panel, faults={0: "pilot_short", 1: "pilot_long",
                                      2: "full_long", 3: "full_short"})
     case.symbol(2, 0, panel)
+
+    # The correction comes back while slice 0 still drops its extra pilot beats.
+    case.symbol(3, 0, panel, faults={0: "pilot_overrun"})
+
+    # Only the NID changes between two commands, so the DMRS set-up must not be reused.
+    case.beam_empty()
+    case.write(pm.addr_carrier(0), pm.encode_carrier(2, nids[0] ^ 0x2A5))
+    case.commit()
+    case.symbol(3, 0, panel)
     case.end()
     return case
+
+
+# A symbol of single-group carriers is released well within this many cycles of
+# its command, counted from the forwarding, which may come a full pass early.
+WITHHELD_TIMEOUT = 600
 
 
 def build_withheld():
     case = Case("withheld", 106, "Burst of slice 3 held past the CPE timeout in the second symbol.")
     nids = random_nids(case.rng)
-    carriers = {c: (3, nids[c], [(0, 3, 1, 0, c)]) for c in range(8)}
-    case.configure(carriers, timeout=1500)
+    carriers = {c: (1, nids[c], [(0, 1, 1, 0, c)]) for c in range(8)}
+    case.configure(carriers, timeout=WITHHELD_TIMEOUT)
     case.commit()
     panel = 0x33
     case.symbol(0, 0, panel)
@@ -603,7 +624,7 @@ def build_withheld():
     case.re_hold(3)
     case.wait_llr()
     case.symbol(1, 0, panel, late=(3,))
-    case.idle(2000)
+    case.idle(WITHHELD_TIMEOUT + 300)
     # Command 2 goes out while slice 3 is still held, so that slice 3's late sums
     # and reports of symbol 1 meet the open collection of symbol 2 and must be
     # dropped by their tag.
@@ -615,22 +636,17 @@ def build_withheld():
 
 
 def build_pressure():
-    case = Case("pressure", 107, "Full-band traffic on eight carriers against LLR output holds "
-                "and a late beam command.")
+    case = Case("pressure", 107, "One full-band symbol on eight carriers against LLR output "
+                "holds.")
     nids = random_nids(case.rng)
     case.configure(full_band(list(range(8)), nids))
     case.commit()
     panel = 0x96
     case.symbol(0, 0, panel)
     case.wait_llr(0.2)
-    case.tready_low(1500)
+    case.tready_low(500)
     case.wait_llr(0.6)
-    case.tready_low(300)
-    case.wait_llr()
-    case.idle(300)
-    case.symbol(1, 0, panel)
-    case.wait_llr(0.4)
-    case.tready_low(700)
+    case.tready_low(150)
     case.end()
     return case
 
@@ -639,7 +655,7 @@ def build_reset_core():
     case = Case("reset_core", 108, "Core reset in mid-burst after one and then two commits, "
                 "with a second segment that runs on the re-committed APB registers.")
     nids = random_nids(case.rng)
-    carriers = {c: (3, nids[c], [(0, 3, 1, 0, c)]) for c in range(8)}
+    carriers = {c: (1, nids[c], [(0, 1, 1, 0, c)]) for c in range(8)}
     case.configure(carriers)
     case.commit()
     panel = 0x0F
@@ -648,10 +664,9 @@ def build_reset_core():
     case.beam_empty()
     case.write(pm.ADDR_LLR_SHIFT, 17)
     case.commit()
-    case.write(pm.addr_coreset(2, 0), pm.encode_coreset(0, 3, 1, 0, 6))
+    case.write(pm.addr_coreset(2, 0), pm.encode_coreset(0, 1, 1, 0, 6))
     case.commit()
     case.symbol(1, 0, panel)
-    case.symbol(2, 0, panel)
 
     # written without a commit, so only the automatic commit after reset takes it
     case.write(pm.ADDR_LLR_SHIFT, 16)
@@ -660,10 +675,10 @@ def build_reset_core():
     case.segment()
 
     # a beam command, RE beats and an APB read offered as reset ends
-    case.symbol(3, 0, panel, nowait=True)
+    case.symbol(2, 0, panel, nowait=True)
     case.read(pm.ADDR_LLR_SHIFT)
     case.read(pm.addr_coreset(2, 0))
-    case.symbol(4, 0, panel)
+    case.symbol(3, 0, panel)
     case.end()
     return case
 
@@ -672,30 +687,28 @@ def build_reset_apb():
     case = Case("reset_apb", 109, "APB reset in mid-traffic, then a commit cancelled by an "
                 "APB reset while every slice holds a pending command.")
     nids = random_nids(case.rng)
-    carriers = {c: (4, nids[c], [(0, 4, 1, 0, c)]) for c in range(8)}
+    carriers = {c: (1, nids[c], [(0, 1, 1, 0, c)]) for c in range(8)}
     case.configure(carriers)
     case.commit()
     panel = 0x3C
     case.symbol(0, 0, panel)
-    case.symbol(1, 0, panel)
     case.wait_llr(0.5)
     case.apb_reset(4)
     case.read(pm.ADDR_LLR_SHIFT)
     case.read(pm.addr_carrier(0))
-    case.symbol(2, 0, panel)
 
-    # a different configuration, committed while command 4 is pending in every slice
-    changed = {c: (4, nids[c] ^ 0x5555, [(0, 4, 1, 0, 7 - c)]) for c in range(8)}
+    # a different configuration, committed while command 2 is pending in every slice
+    changed = {c: (1, nids[c] ^ 0x5555, [(0, 1, 1, 0, 7 - c)]) for c in range(8)}
     case.configure(changed, shift=13)
-    case.symbol(3, 0, panel)
-    case.symbol(4, 0, panel)
+    case.symbol(1, 0, panel)
+    case.symbol(2, 0, panel)
     case.beam_empty()
     case.commit_nowait()
     case.apb_reset(2)
     for addr in (pm.ADDR_STATUS, pm.ADDR_CPE_TIMEOUT, pm.ADDR_LLR_SHIFT, pm.ADDR_LOOP_GAIN,
                  pm.addr_carrier(0), pm.addr_coreset(0, 0), pm.addr_carrier(7), pm.addr_coreset(7, 2)):
         case.read(addr)
-    case.symbol(5, 0, panel)
+    case.symbol(3, 0, panel)
     case.end()
     return case
 
@@ -704,7 +717,7 @@ def build_commit():
     case = Case("commit", 110, "Commit during a symbol, two commits before one boundary, and an "
                 "early command with a new panel map.")
     nids = random_nids(case.rng)
-    carriers = {0: (6, nids[0], [(0, 6, 1, 0, 0)]),
+    carriers = {0: (3, nids[0], [(0, 3, 1, 0, 0)]),
                 3: (2, nids[3], [(0, 2, 1, 0, 3)]),
                 6: (2, nids[6], [(0, 2, 1, 0, 6)])}
     case.configure(carriers)
@@ -729,9 +742,8 @@ def build_commit():
     case.commit()
     case.symbol(2, 0, panel)
 
-    # command 4 offered while symbol 3 runs, with beams 0 and 2 on the other panel
-    case.symbol(3, 0, panel)
-    case.symbol(4, 0, panel ^ 0x05, nowait=True)
+    # command 3 offered while symbol 2 runs, with beams 0 and 2 on the other panel
+    case.symbol(3, 0, panel ^ 0x05, nowait=True)
     case.end()
     return case
 

@@ -184,6 +184,7 @@ module pdcch_tb;
   int          llr_done_regs [8];
   int          segment_beats;
   bit          llr_pending;
+  int          llr_last_cycle;
   logic [160:0] llr_pending_beat;
   int          tready_hold;
   int          pressure_hold;
@@ -519,6 +520,7 @@ module pdcch_tb;
                      llr_pending_beat[159:144], llr_pending_beat[127:0], llr_tvalid, beat[159:144], beat[127:0]));
     if (llr_tvalid && llr_tready) begin
       last_progress_cycle = cycle;
+      llr_last_cycle = cycle;
       take_llr_beat(beat);
       llr_pending = 1'b0;
     end
@@ -590,10 +592,14 @@ module pdcch_tb;
   end
 
   // APB TRANSFERS
+  realtime apb_idle_time;                 // when the last transfer left the bus
+
+  // A transfer that follows another in the same time step goes straight into
+  // its setup phase, as AMBA 3 APB allows, so the bus sees no idle cycle.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, input bit aligned);
     int waits;
-    if (!aligned)
+    if (!aligned && $realtime != apb_idle_time)
       @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -620,6 +626,7 @@ module pdcch_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    apb_idle_time = $realtime;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
@@ -733,7 +740,7 @@ module pdcch_tb;
       @(negedge clk);
     end
 
-    for (int count = 0; count < DRAIN_CYCLES; count++) begin
+    while (cycle - llr_last_cycle < DRAIN_CYCLES) begin
       @(negedge clk);
       ops_progress++;
     end
@@ -757,6 +764,7 @@ module pdcch_tb;
       $display("FIGURE lanes %0d", pdcch_pkg::LANES);
     end
     finished = 1'b1;
+    $display("case %s: %0d clk cycles", case_name, cycle);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -863,6 +871,8 @@ module pdcch_tb;
     segment_beats = 0;
     llr_pending = 1'b0;
     llr_pending_beat = '0;
+    llr_last_cycle = 0;
+    apb_idle_time = -1.0;
     tready_hold = 0;
     pressure_hold = 0;
     tready_next = 1'b1;
