@@ -18,7 +18,7 @@ foreach pair $history {
   lassign [history_index $name] carrier port
   set x [expr {[lindex [slice_column $port] 0] + $::slice_channel}]
   set y [expr {$carrier == 0 ? $ymax - $sram_height : $ymin}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
 }
 
@@ -28,6 +28,6 @@ foreach pair $dlines {
   set border [lindex [slice_column [expr {2 * $panel + 1}]] 0]
   set x [expr {round(($border - $dline_width / 2.0) / 0.054) * 0.054}]
   set y [expr {round((($ymin + $ymax) / 2.0 - $dline_height / 2.0) / 0.27) * 0.27}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
 }
