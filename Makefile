@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts grt route final views counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: all synth floorplan place cts grt route final views congestion counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -71,7 +71,7 @@ FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/s
 SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/synth/pdcch_slice.v $(SLICE_SDC) flow/pdcch_slice/config.mk $(FLOORPLAN_SCRIPTS) \
 	$(wildcard flow/scripts/slice_*.tcl)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/pdcch_top.v $(TOP_SDC) flow/pdcch_top/config.mk $(FLOORPLAN_SCRIPTS) \
-	$(wildcard flow/scripts/top_*.tcl) $(SLICE_VIEWS)
+	$(filter-out flow/scripts/top_clock_%,$(wildcard flow/scripts/top_*.tcl)) $(SLICE_VIEWS)
 
 # $(call floorplan_recipe,LEVEL,SDC)
 define floorplan_recipe
@@ -122,11 +122,16 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call place_recipe,pdcch_top)
 
 LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl)
+# A level's own clock tree scripts, such as the top's H-tree
+level_clock_tree = $(wildcard flow/scripts/$(patsubst pdcch_%,%,$(1))_clock_*.tcl)
 
 # Each stage is reported at the slow and the fast corner, one corner a session, with wires estimated from
-# placement, from global routes or extracted.
+# placement, from global routes or extracted. The top also reads the slice's own insertion at that corner from the
+# slice's report of the stage that its views come from.
 # $(call stage_report,LEVEL,STAGE,SDC,PARASITICS,CORNER,KIT_CORNER)
-stage_report = REPORT_LIBS="$(call corner_libs,$(6))" DB_IN=$(BUILD)/$(1)/$(2).odb REPORT_SDC=$(3) \
+stage_report = REPORT_LIBS="$(call corner_libs,$(6)) $(if $(filter pdcch_top,$(1)),$(SLICE_DIR)/views/pdcch_slice_$(5).lib)" \
+	$(if $(filter pdcch_top,$(1)),BLOCK_REPORT=$(SLICE_DIR)/reports/$(SLICE_VIEW_STAGE)_$(5).txt) \
+	DB_IN=$(BUILD)/$(1)/$(2).odb REPORT_SDC=$(3) \
 	REPORT_PARASITICS=$(4) REPORT_CORNER=$(5) REPORT_OUT=$(BUILD)/$(1)/reports/$(2)_$(5).txt \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=flow/scripts $(call pnr_script,flow/scripts/report_stage.tcl) \
 	> $(BUILD)/$(1)/reports/$(2)_$(5).log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/$(2)_$(5).log ; exit 1 ; }
@@ -134,7 +139,7 @@ stage_report = REPORT_LIBS="$(call corner_libs,$(6))" DB_IN=$(BUILD)/$(1)/$(2).o
 # $(call later_stage,LEVEL,STAGE,PREVIOUS,FLOW_TARGETS,RESULT,PARASITICS,SDC)
 define later_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk $(LATER_STAGE_SCRIPTS),)
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb flow/$(1)/config.mk $(LATER_STAGE_SCRIPTS) $(call level_clock_tree,$(1)),)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(2): $(1), log in $(BUILD)/$(1)/$(2).log"
@@ -158,6 +163,28 @@ $(eval $(call later_stage,pdcch_top,grt,cts,do-grt,5_1_grt.odb,global_routing,$(
 $(eval $(call later_stage,pdcch_top,route,grt,$(ROUTE_TARGETS),5_route.odb,extraction,$(TOP_SDC)))
 $(eval $(call later_stage,pdcch_top,final,route,$(FINAL_TARGETS),6_final.odb,extraction,$(TOP_SDC)))
 
+# CHANNEL CONGESTION
+# The top is routed globally from one of its stages, and the routes across the channels between the north and
+# south slices are counted against the tracks that the straps leave free there. The picture shows the gcells that
+# the router left over capacity.
+CONGESTION_STAGE ?= place
+CONGESTION_OUT = $(TOP_DIR)/congestion_$(CONGESTION_STAGE)
+
+$(CONGESTION_OUT).stamp: $(TOP_DIR)/$(CONGESTION_STAGE).odb FORCE
+	$(call stamp,$(TOP_DIR)/$(CONGESTION_STAGE).odb flow/scripts/report_channel.tcl flow/scripts/save_congestion.py,)
+
+$(CONGESTION_OUT).txt: $(CONGESTION_OUT).stamp
+	@echo "channel congestion: pdcch_top $(CONGESTION_STAGE), log in $(CONGESTION_OUT).log"
+	@DB_IN=$(TOP_DIR)/$(CONGESTION_STAGE).odb REPORT_OUT=$@ FLOW_SCRIPTS=flow/scripts \
+	  $(call pnr_script,flow/scripts/report_channel.tcl) > $(CONGESTION_OUT).log 2>&1 || \
+	  { rm -f $@ ; tail -20 $(CONGESTION_OUT).log ; exit 1 ; }
+	@klayout -zz -r flow/scripts/save_congestion.py -rd tiles=$(CONGESTION_OUT)_tiles.csv \
+	  -rd outline=$(CONGESTION_OUT)_outline.csv -rd png=$(CONGESTION_OUT).png > $(CONGESTION_OUT)_picture.log 2>&1 || \
+	  { rm -f $@ ; tail -20 $(CONGESTION_OUT)_picture.log ; exit 1 ; }
+
+congestion: $(CONGESTION_OUT).txt
+	@cat $<
+
 # The GDS comes with the final stage.
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
 	@cp $(call results,pdcch_slice)/6_final.gds $@
@@ -176,7 +203,7 @@ final: $(SLICE_DIR)/final.gds $(TOP_DIR)/final.gds
 # The top takes the slice's abstract and timing from its latest stage, one corner a session.
 SLICE_VIEW_STAGE ?= place
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
-	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/scripts/write_views.tcl $(SLICE_SDC),)
+	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/scripts/write_views.tcl $(SLICE_SDC),$(SLICE_VIEW_STAGE))
 
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) $(MEMORY_LIBS)
 
@@ -184,6 +211,7 @@ corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(wildcard $(ASA
 define view_recipe
 	@echo "slice view: $(1)"
 	@DB_IN=$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb VIEW_DIR=$(SLICE_DIR)/views VIEW_CORNER=$(1) \
+	  VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_HOME=$(FLOW_HOME) \
 	  VIEW_SDC=$(firstword $(SLICE_SDC)) VIEW_LIBS="$(call corner_libs,$(2))" \
 	  $(call pnr_script,flow/scripts/write_views.tcl) > $(SLICE_DIR)/views/$(1).log 2>&1 || { tail -20 $(SLICE_DIR)/views/$(1).log ; exit 1 ; }
 endef

@@ -36,10 +36,28 @@ export SCAN_CHAINS = clk 3 32 pclk 1 35
 export SCAN_EXCLUDE = sync
 
 # CLOCK TREE
+# The H-tree is built by script: trunk, crossing and legs on M6 and M7 at double width and spacing, and a tap beside
+# each slice's clock pin. The spine's ungated registers hang on delay chains at the taps, this late (ps at SS, before
+# the leaf trees). After the tree, every group of spine registers that comes early of the slices' mean insertion
+# (ps at SS) gets delay cells at its root.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export TOP_CLOCK_LAYERS = M6-M7
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+# Legs 1 um inside the spine's edges stay clear of the M7 straps (10.8 um pitch); at 2 um the west leg lay on one.
+export TOP_CLOCK_LEG_OFFSET = 1.0
+export TOP_CLOCK_CHAIN_DELAY = 60
+export TOP_CLOCK_SLICE_INSERTION = 220
+export TOP_CLOCK_TRIM_TOLERANCE = 8
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trim.tcl
 export CONSTRAINTS_AFTER_CTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The repair after global routing buffered 14,832 nets into and beside the slices against crosstalk and then
+# overflowed the spine's edges (GRT-0232), so the top's global route keeps the placed and clocked netlist.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1

@@ -63,6 +63,32 @@ if {[llength $memory_offsets]} {
   puts $report [format "memory_lead_ps_%s %.1f to %.1f" $corner \
                   [expr {-[lindex $memory_offsets end]}] [expr {-[lindex $memory_offsets 0]}]]
 }
+
+# TAPS AND BOTH LEVELS
+# At the top each slice's clock pin is a tap of the H-tree. Its arrival plus the slice's own insertion at this
+# corner, read from the slice's report, gives insertion and skew across both levels.
+if {[info exists ::env(BLOCK_REPORT)]} {
+  set handle [open $::env(BLOCK_REPORT)]
+  set block_figures [read $handle]
+  close $handle
+  regexp "insertion_min_ps_$corner (\\S+)" $block_figures -> block_min
+  regexp "insertion_max_ps_$corner (\\S+)" $block_figures -> block_max
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend taps [pin_arrival "[$inst getName]/clk"]
+    }
+  }
+  set taps [lsort -real $taps]
+  set earliest [expr {min([lindex $arrivals 0], [lindex $taps 0] + $block_min)}]
+  set latest [expr {max([lindex $arrivals end], [lindex $taps end] + $block_max)}]
+  puts $report [format "tap_arrival_ps_%s %s" $corner [join [lmap tap $taps {format %.1f $tap}] " "]]
+  puts $report [format "tap_spread_ps_%s %.1f" $corner [expr {[lindex $taps end] - [lindex $taps 0]}]]
+  puts $report [format "block_insertion_ps_%s %.1f to %.1f" $corner $block_min $block_max]
+  puts $report [format "levels_insertion_max_ps_%s %.1f" $corner $latest]
+  puts $report [format "levels_skew_ps_%s %.1f" $corner [expr {$latest - $earliest}]]
+}
+
 set worst 0.0
 foreach name [port_registers] {
   set offset [expr {[pin_arrival "$name/CLK"] - $mean}]

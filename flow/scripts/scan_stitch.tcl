@@ -81,6 +81,21 @@ foreach inst [$block getInsts] {
   dict lappend flops $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# PORT BUFFERS
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$buffer_master eq "NULL"} {
+  error "scan stitching: no scan_out buffer master"
+}
+set core [$block getCoreArea]
+
+# A port's position moved inside the core, where the buffer can be legalized.
+proc port_location {port core master} {
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  return [list $x $y]
+}
+
 foreach {clock count first} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     error "scan stitching: no scan flops on clock $clock"
@@ -112,7 +127,8 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
       set net [output_net $block $inst]
     }
 
-    # The scan output leaves its tie cell for the chain's last flop.
+    # The scan output leaves its tie cell for a buffer after the chain's last flop. The flop's output can
+    # also drive logic, and every switching port needs a buffer of its own.
     set port [$block findBTerm "scan_out\[$index\]"]
     if {$port eq "NULL"} {
       error "scan stitching: no port scan_out\[$index\]"
@@ -127,7 +143,17 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
         odb::dbNet_destroy $old
       }
     }
-    $port connect $net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    lassign [port_location $port $core $buffer_master] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
     puts "scan chain $index on $clock: [llength $order] flops"
   }
 }
+
+# Supply pins of the new buffers
+global_connect
