@@ -79,7 +79,7 @@ credits are free, and takes them.
 +-----------------------+-----+-----------------------------------------------------------+
 | rd_data[LANES-1:0]    | out | 24 bits per lane, I in 11:0, Q in 23:12                   |
 +-----------------------+-----+-----------------------------------------------------------+
-| llr_sent              | in  | from the combiner: a beat left on llr_valid              |
+| llr_sent              | in  | from the combiner: a beat left on llr_valid               |
 +-----------------------+-----+-----------------------------------------------------------+
 
 ``slice_derot`` computes the phase, sine and cosine and the complex product per
@@ -92,7 +92,9 @@ CPE accumulators and the noise sum. Towards the combiner it passes every
 full-pass beat in order (``ch_valid``, ``ch_slot``, ``ch_ctx``, ``ch_d`` 26 bits
 per lane, ``ch_h`` 28 bits per lane with the interpolated estimate, I in 13:0).
 Towards the tracker it passes every pilot-pass pilot (``tk_valid``, ``tk_slot``,
-``tk_ctx``, ``tk_h`` and ``tk_h1`` of 28 bits per lane, ``tk_count`` of 2 bits).
+``tk_ctx``, ``tk_h`` and ``tk_h1`` of 28 bits per lane, ``tk_count`` of 2 bits,
+and ``tk_freq``, the Q half of its CPE term per lane, so that the tracker needs
+no multipliers of its own for the frequency figure).
 
 The history memory of carrier c and port p holds at address ``66*j + rb`` the
 word of CORESET j and RB rb: H1 I in 15:0, H1 Q in 31:16, H2 I in 47:32, H2 Q in
@@ -128,25 +130,30 @@ Round-trip cycle budget
 +-------+-----------+------------------------------------------------------------+
 | 1     | spine     | input register beside the slice                            |
 +-------+-----------+------------------------------------------------------------+
-| 2     | spine     | registers at spine_cpe                                     |
+| 2     | spine     | registers at spine_cpe, each slice's two carriers added    |
 +-------+-----------+------------------------------------------------------------+
-| 3     | spine     | carry-save sum per panel                                   |
+| 3     | spine     | total per panel and its negation                           |
 +-------+-----------+------------------------------------------------------------+
-| 4     | spine     | normalization and octant fold                              |
+| 4     | spine     | magnitude, leading one and normalizing shift               |
 +-------+-----------+------------------------------------------------------------+
-| 5-13  | spine     | nine CORDIC iterations                                     |
+| 5     | spine     | octant fold                                                |
 +-------+-----------+------------------------------------------------------------+
-| 14    | spine     | repeater register beside each slice                        |
+| 6-14  | spine     | nine CORDIC iterations                                     |
 +-------+-----------+------------------------------------------------------------+
-| 15    | slice     | correction port register                                   |
+| 15    | spine     | repeater register beside each slice                        |
 +-------+-----------+------------------------------------------------------------+
-| 16    | slice     | distribution register                                      |
+| 16    | slice     | correction port register                                   |
 +-------+-----------+------------------------------------------------------------+
-| 17    | slice     | phase register in each lane of slice_derot                 |
+| 17    | slice     | distribution register                                      |
 +-------+-----------+------------------------------------------------------------+
+| 18    | slice     | phase register in each lane of slice_derot                 |
++-------+-----------+------------------------------------------------------------+
+
+The plan's 17 cycles became 18 when placement showed that the normalization
+and the fold do not fit one stage at SS, which leaves two cycles of margin.
 
 Assertions in the RTL hold each part: in the slice, at most one cycle from the
 accumulators' final value to ``cpe_sum_valid`` and at most three from
 ``cpe_corr_valid`` to the lanes' phase registers; in the spine, at most fifteen
-from the arrival of the last needed sum at its input register to
+(fourteen are used) from the arrival of the last needed sum at its input register to
 ``cpe_corr_valid`` at the slices.

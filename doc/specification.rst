@@ -252,12 +252,13 @@ registers that take it.
 Top
 ~~~
 
-The top places the four slices in a 2x2 arrangement around a vertical spine
-about 40 um wide. The east slices are placed R0 and the west slices MY, which
-turns the pins of all four towards the spine. The channel between the north and
-south slices is at most 10 um. The die is about 316 x 370 um, which is two slice
+The top places the four slices in a 2x2 arrangement around a vertical spine,
+planned at about 40 um and placed at 51.84 um because the spine came out near
+55,000 cells (section Size). The east slices are placed R0 and the west slices
+MY, which turns the pins of all four towards the spine. The channel between the
+north and south slices is at most 10 um (9.84 um placed). The die is two slice
 widths and the spine across, two slice heights and the channel down, and a few
-microns at the edges.
+microns at the edges: about 331 x 376 um.
 
 +----------------------------------------+-------------------------------------+-------+------------------------------+
 | Pins                                   | Edge                                | Count | Room                         |
@@ -544,12 +545,20 @@ the derotator, the eight-beam tracking accumulators and the spine's LLR FIFOs.
 | Against 290,000         | -24%          | +6%           | +25%          |
 +-------------------------+---------------+---------------+---------------+
 
-We set ``LANES = 2``, which comes nearest 290,000. The block is then about
-17,000 cells (6%) over the planned size, and we correct the planned size to
-about 307,000 cells. At two lanes a symbol takes 4,047 cycles, 2,024 when
-normalized to four lanes, within the limit of 2,100. The spine was synthesized
-once at four lanes; its logic does not depend on ``LANES``. All counts include
-the memories and clock gates and come from synthesis before scan insertion.
+We set ``LANES = 2``, which comes nearest 290,000. At two lanes a symbol takes
+4,047 cycles, 2,024 when normalized to four lanes, within the limit of 2,100.
+The spine was synthesized once at four lanes; its logic does not depend on
+``LANES``. All counts include the memories and clock gates and come from
+synthesis before scan insertion.
+
+Timing work since then pipelined the slice further and removed the tracking
+reports' unused I components. At commit 5cec092 (run record *Trial placement*)
+the slice synthesizes to 58,707 cells with 12,550 flops and the spine and top
+to 56,308 cells with 20,418 flops, so the whole block has 291,136 cells, 0.4%
+over the planned 290,000, and the planned size stands. The spine is near twice
+the plan's 30,000 cells, mostly in the LLR FIFOs (about 9,200 flops) and the
+status snapshots, so it is 51.84 um wide instead of 40 and the die is about
+331 x 376 um.
 
 +------------------------------+------------------------------------------------------+
 | Item                         | Planned (estimate)                                   |
@@ -560,6 +569,6 @@ the memories and clock gates and come from synthesis before scan insertion.
 +------------------------------+------------------------------------------------------+
 | Slice core                   | 136 x 177 um at 66% utilization (first estimate)     |
 +------------------------------+------------------------------------------------------+
-| Top die                      | about 316 x 370 um                                   |
+| Top die                      | about 316 x 370 um (331 x 376 um placed)             |
 +------------------------------+------------------------------------------------------+
 

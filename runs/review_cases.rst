@@ -180,3 +180,18 @@ What failed or went unchecked
 The copies, their logs and the copy with the print statements stay under
 ``build/rc/`` and ``build/rc_<copy>/``. We ran neither the four-state
 simulator nor the mutant check on the copies.
+
+Since this record
+-----------------
+
+- The withheld case now sends command 2 while slice 3 is still held (commit
+  1c59fe9). In copies made for this record, that version failed with the tag
+  check on sums removed (carrier 2, beat 72) and with the tag check on reports
+  removed (a BEAM register read differing), while the unchanged design passed.
+  The case was later shrunk to single-group carriers and a 600-cycle timeout
+  (commit 0b9e816), and those two copies were not run again on it.
+- The interface specification now says which releases can reach a slice that
+  is not waiting, and the design review names durations and edges for R2-4.
+- The three rules still caught by no run (the correction's tag, the delayed
+  clear after an APB reset and the ``configured`` term on ``re_ready``) have no
+  assertion yet; they stay open.

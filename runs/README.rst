@@ -1,0 +1,63 @@
+Run table
+=========
+
+One row per run that decided something. Slack is setup at SS with the
+functional SDC (5% derates, 20 ps uncertainty), in ps; TNS in ns; hold is the
+worst hold slack at SS. Synthesis figures are the synthesis estimate (wires by
+fanout, before repair); placed figures use parasitics estimated from placement
+with scan flops swapped in and ideal clocks. A dash means the stage was not
+reached or the figure not taken.
+
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| Run                  | Commit  | Level  | Stage       | WNS     | TNS     | Hold   | Overflow | DRC | Cells / area (um2)   |
++======================+=========+========+=============+=========+=========+========+==========+=====+======================+
+| lanes, LANES = 4     | ebd171a | slice  | synthesis   | -87     | -       | -      | -        | -   | 76,587 / 16,642      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| lanes, LANES = 2     | ebd171a | slice  | synthesis   | -65     | -       | -      | -        | -   | 62,925 / 14,871      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| lanes, LANES = 1     | ebd171a | slice  | synthesis   | -47     | -       | -      | -        | -   | 41,294 / 12,001      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| first top synthesis  | ebd171a | top    | synthesis   | -166    | -52.8   | -      | -        | -   | 55,586 / 9,235       |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice timing, round 1| f4477f1 | slice  | synthesis   | -119    | -       | -      | -        | -   | 64,631 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| trial placement 1    | d8da2f0 | slice  | placement   | -161.5  | -110.6  | -7.9   | -        | -   | 64,631 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| trial placement 1    | d8da2f0 | top    | placement   | -936.3  | -199.7  | 12.3   | -        | -   | 55,081 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| CPE combiner         | b10bd4e | unit   | synthesis   | -117.1  | -3.1    | -      | -        | -   | 8,257 / 1,140        |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice timing, round 2| f676ed2 | slice  | placement   | -165.3  | -56.3   | -      | -        | -   | 64,551 / 15,335      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| placement with repair| f28da37 | slice  | placement   | +20.1   | 0       | +12.0  | -        | -   | 64,551 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, spine 51.84 um  | 4fdbf2b | top    | placement   | -29.3   | -0.09   | +12.4  | -        | -   | 56,186 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| no tracking I fields | 431b0ca | slice  | placement   | +18.9   | 0       | +10.1  | -        | -   | 58,707 / 14,521      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| trial placement      | 5cec092 | slice  | placement   | +17.7   | 0       | +10.8  | -        | -   | 58,707 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| trial placement      | 5cec092 | top    | placement   | -29.2   | -0.06   | +12.4  | -        | -   | 56,308 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice route trial    | 204e28e | slice  | GDS         | +8.0    | 0       | +24.6  | 0        | 0   | 64,135 / 10,606      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice on tracks      | 9b59d17 | slice  | GDS         | +9.3    | 0       | +26.2  | 0        | 0   | 58,707 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top clock trial      | 5cec092 | top    | grt         | -85.6   | -       | -63.8  | 13,433   | -   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+
+Records
+-------
+
+- *Lane counts*: the first synthesis at one, two and four
+  lanes, the throughput of each and the choice of two lanes.
+- *Testbench bring-up*: the deadlock between the loop
+  update and a slow slice, the withheld case and the assertions during reset.
+- *CPE combiner at SS*: slack per round-trip stage.
+- *Review cases against the testbench*: each second-review rule removed in a
+  copy of the design, and the runs that catch it.
+- *Trial placement*: both levels placed at full size, from -161.5 and -936.3 ps
+  to +17.7 and -29.2 ps.
+- *Slice through routing*: the slice's clock tree, routing and GDS.
+- *Top clock tree and global route*: the H-tree, tap spread and the channel
+  congestion of DR-13.
