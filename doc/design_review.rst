@@ -55,7 +55,8 @@ their plusargs.
        status bit.
      - ``+case=edges`` (slices with no active carrier), ``+case=durations``,
        ``+case=withheld``, ``+case=burst_length``. The testbench watchdog fails
-       a run that stops.
+       a run that stops, and the RTL assertion ``a_release_in_time`` that a
+       collection is released within its timeout.
    * - DR-04
      - The first occasion after reset read history that was never written. The
        kit's model gave X, and zeros drove the CORDIC at (0, 0) to about
@@ -98,7 +99,9 @@ their plusargs.
      - The loops update from the pilot-pass reports during the full pass. The
        slices keep a second beam-state bank and switch at the next pilot pass.
      - ``+case=workload`` (a frequency-offset step on one beam) against the
-       model, with ``FIGURE symbol_cycles`` held to its limit.
+       model, with ``FIGURE symbol_cycles`` held to its limit. The RTL
+       assertion ``a_beam_state_age`` that every symbol starts on the beam
+       state of the symbol before it.
    * - DR-08
      - Three lanes cannot share four ports. Integer division dropped port 3,
        and rounding up gave about 3,990 cycles per symbol against about 2,670.
@@ -167,7 +170,8 @@ their plusargs.
        pilot pass ends. The spine forwards no further symbol until every slice
        has started the previous one and the previous round trip has been
        released.
-     - ``+case=withheld``.
+     - ``+case=withheld``, and the RTL assertion ``a_corr_tag`` that a waiting
+       slice never sees another symbol's correction.
    * - R2-3
      - One extra RE beat shifted all later bursts by one symbol.
      - serious
@@ -197,4 +201,5 @@ their plusargs.
      - moderate
      - ``beam_ready`` and every ``re<n>_ready`` stay low until the automatic
        full commit has reached the spine and all slices.
-     - ``+case=reset_core``.
+     - ``+case=reset_core``, and the RTL assertion ``a_ready_after_commit``
+       that no ready is high before the automatic commit.

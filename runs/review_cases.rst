@@ -192,6 +192,15 @@ Since this record
   (commit 0b9e816), and those two copies were not run again on it.
 - The interface specification now says which releases can reach a slice that
   is not waiting, and the design review names durations and edges for R2-4.
-- The three rules still caught by no run (the correction's tag, the delayed
-  clear after an APB reset and the ``configured`` term on ``re_ready``) have no
-  assertion yet; they stay open.
+- Two of the three rules that no run caught now have RTL assertions, each seen
+  to fail on a copy with a bad input: ``a_corr_tag`` in the slice's control
+  (failed in workload and durations when slice 1 was sent corrections with the
+  tag plus one) and ``a_ready_after_commit`` in the spine (failed in every run
+  when the beam input's ready no longer waited for the commit). The delayed
+  clear after an APB reset still has neither a test nor an assertion; it stays
+  open.
+- Two assertions for rows of the first review were added with them and seen
+  to fail the same way: ``a_release_in_time`` in the CPE combiner (DR-03)
+  failed in withheld when the timeout never expired, and ``a_beam_state_age``
+  in the slice's control (DR-07) failed in every run when the beam-state bank
+  ignored its tag and started from tag 2 after reset.

@@ -487,4 +487,18 @@ module slice_ctrl
         (state == S_PILOT) && sums_done && (tracker_seen || tracker_done) |=> cpe_sum_valid)
         else $error("partial sums took more than one cycle to reach the port");
 
+    // BEAM STATE OF THE PREVIOUS SYMBOL
+    // Every RE of a symbol uses the beam state that the loops made from the symbol before it.
+    a_beam_state_age: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        start_fire |-> next_complete && next_tag == pending_cmd.tag - 2'd1)
+        else $error("slice_ctrl: a symbol starts on beam state that is not the previous symbol's");
+
+    // CORRECTION TAGS
+    // The spine releases a symbol only after the previous one, and a slice starts a symbol only after that
+    // symbol's beam state, which comes later than the previous correction, so a waiting slice never sees
+    // another symbol's correction.
+    a_corr_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        cpe_corr_valid && ((state == S_PILOT) || (state == S_WAIT)) |-> cpe_corr_tag == cur_cmd.tag)
+        else $error("slice_ctrl: another symbol's correction while the slice waits for its own");
+
 endmodule

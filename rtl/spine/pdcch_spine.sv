@@ -715,4 +715,10 @@ module pdcch_spine
     a_round_trip: assert property (@(posedge clk) disable iff (reset_check_n !== 1'b1) check_wait_q |-> check_count_q <= 5'd15)
         else $error("CPE correction later than 15 cycles after the last needed partial sum");
 
+    // READIES AFTER A CORE RESET
+    // No beam command or RE beat is taken before the automatic commit has reached the spine and the slices.
+    a_ready_after_commit: assert property (@(posedge clk) disable iff (reset_check_n !== 1'b1)
+        (beam_ready || (|re_ready)) |-> $past(configured))
+        else $error("pdcch_spine: a ready is high before the configuration has reached the slices");
+
 endmodule

@@ -244,4 +244,20 @@ module spine_cpe (
     a_open_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) open_valid |-> !open_q)
         else $error("spine_cpe: open_valid while a collection is open");
 
+    // RELEASE WITHIN THE TIMEOUT
+    // Counts the cycles of an open collection in which every slice has started its symbol.
+    logic [16:0] started_count_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !open_q || open_valid) begin
+            started_count_q <= '0;
+        end else if (slices_started) begin
+            started_count_q <= started_count_q + 17'd1;
+        end
+    end
+
+    a_release_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        open_q |-> started_count_q <= 17'(timeout))
+        else $error("spine_cpe: a collection is still open after its timeout");
+
 endmodule
