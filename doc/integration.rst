@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``pdcch_top`` is delivered to chip integration as a hard block of about
-316 x 370 um in ASAP7. It demodulates the PDCCH of up to eight carriers and is
+331 x 376 um in ASAP7 (the trial placement's die). It demodulates the PDCCH of up to eight carriers and is
 placed between the front end's symbol memory (north), beam management and the
 APB fabric (west) and the PDCCH decoder (south). It has one core clock at
 1474.56 MHz, an APB clock at 100 MHz and a single supply (VDD and VSS). Inside
@@ -189,8 +189,9 @@ Programming sequence
 ``CPE_TIMEOUT`` is counted from the moment every slice has started the
 symbol, so it covers one pilot pass and the wait for a late burst. A pilot pass
 of two full-band carriers takes 396 beats at four lanes and 4/LANES times as
-many below, so the reset value of 1,024 cycles leaves room for gaps in the
-bursts at four lanes. At one lane it must be raised above about 1,600.
+many below (792 cycles at the chosen two lanes), so the reset value of 1,024
+cycles leaves room for short gaps in the bursts. At one lane it must be raised
+above about 1,600.
 
 Every burst must be sent, late if need be. A late burst is still processed, but
 a burst that never comes holds its slice in the pilot pass, and only a core
