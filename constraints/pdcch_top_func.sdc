@@ -110,6 +110,7 @@ set_false_path -setup -to [get_ports scan_out*]
 # The links between chain flops exist only after the flow has stitched the chains, so the exception follows them.
 set scan_links [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_links] > 0} {
-  # Functional mode: a chain link's scan input is never selected.
+  # Functional mode: a chain link's scan input is never selected. A scan flop takes SI only while SE is high,
+  # SE is scan_en, held at 0 here by case analysis, and the testbench asserts scan_en low in every run.
   set_false_path -setup -to $scan_links
 }

@@ -112,6 +112,12 @@ module pdcch_tb;
     .scan_out    (scan_out)
   );
 
+  // FUNCTIONAL MODE
+  // The functional SDC takes the scan flops' SI inputs out of setup, which holds because a scan flop takes SI
+  // only while scan_en is high; every run of this bench is functional.
+  a_functional_mode: assert property (@(posedge clk) scan_en == 1'b0 && test_mode == 1'b0)
+    else $error("scan_en or test_mode high in a functional run");
+
   // CLOCKS
   real period_ns;
 
