@@ -61,3 +61,5 @@ Records
 - *Slice through routing*: the slice's clock tree, routing and GDS.
 - *Top clock tree and global route*: the H-tree, tap spread and the channel
   congestion of DR-13.
+- *Early sign-off of the placed levels*: excerpts of the sign-off command's
+  early check on both placed levels.
