@@ -15,7 +15,7 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 # SIMULATION
 SIM_EXE ?= poppy
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
-SIM_RUN = $(SIM_EXE) sim
+SIM_RUN = env SIM_EXE=$(SIM_EXE) bash tools/simulate.sh
 # Builds that take Verilator's command line, such as the bench at each lane count
 SIM_VERILATE = $(SIM_EXE) verilate
 
