@@ -71,7 +71,8 @@
       "+case=reset_core",
       "+case=reset_apb",
       "+case=commit",
-      "+case=registers"
+      "+case=registers",
+      "+case=phase_limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,9 @@ class Scene:
     def set_frequency(self, beam, hz):
         self.freq[beam] = hz
 
+    def step_cpe(self, panel, degrees):
+        self.panel_walk[panel] += math.radians(degrees)
+
     def link(self, carrier, beam, port):
         key = (carrier, beam, port)
         if key not in self.links:
@@ -199,9 +202,11 @@ class Case:
 
     # TRAFFIC
     def symbol(self, slot, symbol, panel, faults=None, late=(), nowait=False, spare=0,
-               frequency_steps=None):
+               frequency_steps=None, cpe_steps=None):
         for beam, hz in (frequency_steps or {}).items():
             self.scene.set_frequency(beam, hz)
+        for side, degrees in (cpe_steps or {}).items():
+            self.scene.step_cpe(side, degrees)
         time = slot * SLOT_TIME + symbol * SYMBOL_TIME
         self.scene.advance(time)
         plan = self.tracker.take_command(panel, symbol, slot % 80)
@@ -267,8 +272,11 @@ class Case:
     def segment(self):
         self.actions.append(("segment",))
 
-    def apb_reset(self, cycles):
-        self.actions.append(("apb_reset", cycles))
+    def apb_reset(self, cycles, after_request=0, access_next=False):
+        # A nonzero after_request drops presetn that many clk cycles after a commit request rises, and
+        # access_next starts the next APB op at the release in place of the ID read.
+        argument = after_request | (0x80 if access_next else 0)
+        self.actions.append(("apb_reset", cycles, argument))
         self.tracker.apb_reset()
 
     def end(self):
@@ -342,7 +350,7 @@ class Case:
                 segment_beats = 0
                 last_symbol_beats = 0
             elif kind == "apb_reset":
-                ops.append(op_word(OP_APB_RESET, data=action[1]))
+                ops.append(op_word(OP_APB_RESET, arg=action[2], data=action[1]))
                 model.apb_reset()
             elif kind == "end":
                 ops.append(op_word(OP_WAIT_LLR, data=segment_beats))
@@ -528,9 +536,10 @@ def build_durations():
 
 
 def build_edges():
-    case = Case("edges", 104, "CORESETs at the lowest and highest groups, small and inactive "
-                "carriers, an overlap, slices with no active carrier, and every CORESET beyond "
-                "its carrier, then alone in the last group of a 2-group carrier.")
+    case = Case("edges", 104, "CORESETs at the lowest and highest groups and in falling group "
+                "order, small and inactive carriers, an overlap, slices with no active carrier, two "
+                "symbols with none, and every CORESET beyond its carrier, then alone in the last "
+                "group of a 2-group carrier.")
     nids = random_nids(case.rng)
     carriers = {
         0: (11, nids[0], [(0, 2, 1, 0, 0), (10, 1, 1, 0, 7)]),
@@ -539,6 +548,7 @@ def build_edges():
         4: (3, nids[4], [(0, 3, 1, 0, 4)]),
         5: (7, nids[5], [(0, 3, 1, 0, 1), (0, 3, 1, 0, 5), (2, 5, 1, 0, 6)]),
         6: (2, nids[6], [(0, 2, 1, 1, 6)]),
+        7: (4, nids[7], [(2, 2, 1, 1, 4), (0, 2, 1, 1, 5)]),
     }
     case.configure(carriers)
 
@@ -554,6 +564,7 @@ def build_edges():
         case.symbol(slot, 0, panel, spare=case.rng.getrandbits(13))
         case.symbol(slot, 1, panel, spare=case.rng.getrandbits(13))
     case.symbol(1, 5, panel)
+    case.symbol(1, 6, panel)
 
     # CORESETs beyond the carrier, then each alone in the last group
     # Software keeps a CORESET inside its carrier, but these span groups 1 to 10
@@ -582,7 +593,8 @@ def build_edges():
 def build_burst_length():
     case = Case("burst_length", 105, "Pilot pass one beat short (slice 0) and one long (slice 1), "
                 "full pass one long (slice 2) and one short (slice 3), a pilot pass that runs "
-                "past the CPE round trip, and a new NID under a repeated slot and symbol.")
+                "past the CPE round trip, a full pass that runs past the status words, and a new "
+                "NID under a repeated slot and symbol.")
     nids = random_nids(case.rng)
     carriers = {c: (2, nids[c], [(0, 2, 1, 0, c)]) for c in (0, 2, 5, 7)}
     case.configure(carriers)
@@ -593,8 +605,9 @@ def build_burst_length():
                                      2: "full_long", 3: "full_short"})
     case.symbol(2, 0, panel)
 
-    # The correction comes back while slice 0 still drops its extra pilot beats.
-    case.symbol(3, 0, panel, faults={0: "pilot_overrun"})
+    # The correction comes back while slice 0 still drops its extra pilot beats, and slice 2 sends its
+    # status words while it still drops its extra full-pass beats.
+    case.symbol(3, 0, panel, faults={0: "pilot_overrun", 2: "full_overrun"})
 
     # Only the NID changes between two commands, so the DMRS set-up must not be reused.
     case.beam_empty()
@@ -684,8 +697,9 @@ def build_reset_core():
 
 
 def build_reset_apb():
-    case = Case("reset_apb", 109, "APB reset in mid-traffic, then a commit cancelled by an "
-                "APB reset while every slice holds a pending command.")
+    case = Case("reset_apb", 109, "APB reset in mid-traffic, a commit cancelled by an APB reset "
+                "while every slice holds a pending command, APB resets 1 to 3 clk cycles after a "
+                "commit request rises, and a write in the first pclk cycle after the release.")
     nids = random_nids(case.rng)
     carriers = {c: (1, nids[c], [(0, 1, 1, 0, c)]) for c in range(8)}
     case.configure(carriers)
@@ -709,6 +723,23 @@ def build_reset_apb():
                  pm.addr_carrier(0), pm.addr_coreset(0, 0), pm.addr_carrier(7), pm.addr_coreset(7, 2)):
         case.read(addr)
     case.symbol(3, 0, panel)
+
+    # presetn falls 1, 2 and 3 clk cycles after a commit request rises
+    # Each commit repeats the values that the core holds. The core may take it or drop it, but a capture
+    # that ran into the reset must still see those values, or the next symbol sends nothing.
+    case.beam_empty()
+    for clocks in (1, 2, 3):
+        case.configure(carriers)
+        case.commit_nowait()
+        case.apb_reset(2, after_request=clocks)
+        case.read(pm.ADDR_COMMIT)
+        case.symbol(4 + clocks, 0, panel)
+        case.beam_empty()
+
+    # a write in the first pclk cycle after the release outlasts the delayed clear
+    case.apb_reset(2, access_next=True)
+    case.write(pm.ADDR_LLR_SHIFT, 9)
+    case.read(pm.ADDR_LLR_SHIFT)
     case.end()
     return case
 
@@ -789,9 +820,26 @@ def build_registers():
     return case
 
 
+def build_phase_limits():
+    case = Case("phase_limits", 112, "Common phase steps of 150 degrees, opposite on the two panels, "
+                "and the frequency loop at its highest gain, which drives nu to both of its limits.",
+                **QUIET)
+    nids = random_nids(case.rng)
+    carriers = {c: (2, nids[c], [(0, 2, 1, 0, c // 2)]) for c in (0, 2, 4, 6)}
+    case.configure(carriers)
+    case.write(pm.ADDR_LOOP_GAIN, 0x23F2)  # KF1 = 15
+    case.commit()
+    panel = 0x0A
+    for n in range(5):
+        steps = {0: 150.0, 1: -150.0} if n == 2 else None
+        case.symbol(n, 0, panel, cpe_steps=steps)
+    case.end()
+    return case
+
+
 BUILDERS = (build_workload, build_coresets3, build_durations, build_edges, build_burst_length,
             build_withheld, build_pressure, build_reset_core, build_reset_apb, build_commit,
-            build_registers)
+            build_registers, build_phase_limits)
 
 
 def build(name):

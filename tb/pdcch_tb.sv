@@ -13,6 +13,7 @@ module pdcch_tb;
   localparam int APB_WAIT_LIMIT = 1000;
   localparam int DRAIN_CYCLES = 300;
   localparam int RESET_SETTLE_EDGES = 3;    // edges before outputs are judged
+  localparam int APB_RELEASE_EDGES = 2;     // pclk edges of the presetn synchronizer
 
   // OPCODES
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -586,10 +587,17 @@ module pdcch_tb;
   end
 
   // APB DOMAIN SAMPLING
+  int apb_release_edges;
+
   always @(posedge pclk) begin
     pclk_cycle++;
     if (pclk_cycle > RESET_SETTLE_EDGES && !presetn && apb_pready !== 1'b0)
       fail($sformatf("apb_pready %b while presetn is asserted", apb_pready));
+    apb_release_edges = presetn ? apb_release_edges + 1 : 0;
+    if (pclk_cycle > RESET_SETTLE_EDGES && apb_release_edges > 0 && apb_release_edges <= APB_RELEASE_EDGES &&
+        apb_pready !== 1'b0)
+      fail($sformatf("apb_pready %b at pclk edge %0d after presetn rose, before its synchronizer can have released",
+                     apb_pready, apb_release_edges));
     if (core_blocked && rst_n && $realtime > core_release_time) begin
       core_release_edges++;
       if (core_release_edges >= 2)
@@ -719,8 +727,19 @@ module pdcch_tb;
     poll_commit(1, 1'b1, 1'b0);
   endtask
 
-  task automatic apb_reset(input int cycles);
-    @(negedge pclk);
+  // A commit request written just before rises on the next pclk edge, so a
+  // nonzero request_clocks asserts presetn while the core may be taking it.
+  task automatic apb_reset(input int cycles, input int request_clocks, input bit access_next);
+    logic [7:0] next_opcode;
+
+    if (request_clocks == 0) begin
+      @(negedge pclk);
+    end
+    else begin
+      @(posedge pclk);
+      repeat (request_clocks) @(posedge clk);
+      @(negedge clk);
+    end
     presetn = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -731,7 +750,16 @@ module pdcch_tb;
       apb_penable = 1'b1;
     end
     presetn = 1'b1;
-    apb_check(ADDR_ID, ID_VALUE, 1'b1);
+
+    if (!access_next) begin
+      apb_check(ADDR_ID, ID_VALUE, 1'b1);
+      return;
+    end
+    next_opcode = op_index < op_count ? ops_mem[op_index + 1][63:56] : 8'h00;
+    if (next_opcode != OP_WRITE && next_opcode != OP_READ)
+      fail($sformatf("op %0d: APB_RESET hands the bus to op %0d, which is no APB access (opcode %h)", op_index,
+                     op_index + 1, next_opcode));
+    apb_idle_time = $realtime;
   endtask
 
   task automatic finish_case();
@@ -834,7 +862,7 @@ module pdcch_tb;
         re_hold[argument[1:0]] = (opcode == OP_RE_HOLD);
       end
       OP_CORE_RESET: core_reset(int'(data));
-      OP_APB_RESET: apb_reset(int'(data));
+      OP_APB_RESET: apb_reset(int'(data), int'(argument[6:0]), argument[7]);
       OP_TREADY_LOW: begin
         @(negedge clk);
         if (int'(data) > tready_hold)
@@ -879,6 +907,7 @@ module pdcch_tb;
     llr_pending_beat = '0;
     llr_last_cycle = 0;
     apb_idle_time = -1.0;
+    apb_release_edges = 0;
     tready_hold = 0;
     pressure_hold = 0;
     tready_next = 1'b1;

@@ -22,7 +22,7 @@ missed=""
 passed=0
 for case in $cases; do
   log="$out/$case.log"
-  $SIMULATE -f "$files" --top pdcch_tb --seed 1 +case="$case" > "$log" 2>&1
+  $SIMULATE "$files" pdcch_tb 1 +case="$case" > "$log" 2>&1
   status=$?
   last=$(tail -n 1 "$log")
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
