@@ -45,3 +45,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["sym_data[22]", "sym_data[23]", "sym_data[24]", "sym_data[25]", "sym_data[26]", "sym_data[27]", "sym_data[28]", "sym_data[29]", "sym_data[30]", "sym_data[31]"]
+reason = "the symbol command's ten reserved bits, which the slice stores but never reads"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass and its clock gates open on scan_en, so test mode selects nothing inside it"

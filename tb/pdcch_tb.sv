@@ -958,6 +958,9 @@ module pdcch_tb;
     load_case();
 
     // POWER-ON RESET
+    // The design's assertions wait for the power-on reset, because a random start leaves each unit's state
+    // undefined until the reset pipeline has reached it.
+    $assertoff;
     #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -970,6 +973,7 @@ module pdcch_tb;
     @(negedge clk);
     beam_request_valid = 1'b0;
     @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     core_release_time = $realtime;
     poll_commit(1, 1'b1, 1'b0);
