@@ -229,18 +229,24 @@ module pdcch_spine
         logic [96:0] re_skid_q;
         logic        re_accept;
         logic        re_main_open;
-        logic        re_main_load;
         logic        re_skid_load;
         logic        re_skid_valid_next;
+        logic        re_main_capture;
+        logic        re_skid_capture;
         logic        re_main_clk;
         logic        re_skid_clk;
 
         assign re_ready[s] = re_ready_q & re_port_reset_n;
         assign re_accept = re_valid[s] & re_ready[s];
         assign re_main_open = !re_main_valid_q || slice_re_ready[s];
-        assign re_main_load = re_main_open && (re_skid_valid_q || re_accept);
         assign re_skid_load = re_accept && (re_skid_valid_q || !re_main_open);
         assign re_skid_valid_next = re_skid_load || (re_skid_valid_q && !re_main_open);
+
+        // The gates open without re_valid, whose port budget leaves too little time to reach a gate that is
+        // clocked ahead of the registers. An entry that takes no beat keeps its valid flag low. The skid entry
+        // can open on re_ready_q alone, because that is low whenever the entry holds a beat.
+        assign re_main_capture = re_main_open;
+        assign re_skid_capture = re_ready_q && !re_main_open;
 
         always_ff @(posedge clk) begin
             if (!reset_re_n) begin
@@ -258,14 +264,14 @@ module pdcch_spine
 
         clock_gate u_re_main_gate (
             .clk         (clk),
-            .enable      (re_main_load),
+            .enable      (re_main_capture),
             .test_enable (scan_en),
             .gated_clk   (re_main_clk)
         );
 
         clock_gate u_re_skid_gate (
             .clk         (clk),
-            .enable      (re_skid_load),
+            .enable      (re_skid_capture),
             .test_enable (scan_en),
             .gated_clk   (re_skid_clk)
         );
