@@ -22,3 +22,5 @@ SIM_VERILATE = $(SIM_EXE) verilate
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
 equivalence = $(EQUIV_EXE) --config $(1)
+
+include tools/equiv.mk
