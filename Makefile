@@ -11,7 +11,7 @@ export SLICE_OUTLINE
 include tools/tools.mk
 include flow/settings.mk
 
-.PHONY: all synth floorplan place cts grt route final views congestion counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
+.PHONY: signoff all synth floorplan place cts grt route final views congestion counts sim-four-state pictures synth-cpe timing-place timing-slice timing-top slice-counts check-floorplan check-floorplan-selftest lanes clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -63,15 +63,16 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 	WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$(1)/orfs PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(BUILD)/$(1)/synth/$(1).v DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	MEMORY_LEFS='$(MEMORY_LEFS)' MEMORY_LIBS='$(MEMORY_LIBS)' SLICE_VIEW_DIR=$(PROJECT_ROOT)/$(SLICE_DIR)/views \
+	$(if $(filter pdcch_top,$(1)),ADDITIONAL_GDS=$(PROJECT_ROOT)/$(SLICE_DIR)/final.gds) \
 	$(ORFS_TOOLS)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 write_def = DB_IN=$(1) DEF_OUT=$(2) $(call pnr_script,flow/scripts/write_def.tcl) > $(2).log 2>&1
 
-FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/settings.mk tools/tools.mk
+FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/settings.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/synth/pdcch_slice.v $(SLICE_SDC) flow/pdcch_slice/config.mk $(FLOORPLAN_SCRIPTS) \
 	$(wildcard flow/scripts/slice_*.tcl)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/pdcch_top.v $(TOP_SDC) flow/pdcch_top/config.mk $(FLOORPLAN_SCRIPTS) \
-	$(filter-out flow/scripts/top_clock_%,$(wildcard flow/scripts/top_*.tcl)) $(SLICE_VIEWS)
+	$(addprefix flow/scripts/top_,$(addsuffix .tcl,outline floorplan geometry macros pdn pins regions blockages)) $(SLICE_VIEWS)
 
 # $(call floorplan_recipe,LEVEL,SDC)
 define floorplan_recipe
@@ -97,7 +98,7 @@ define place_recipe
 endef
 
 $(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth/pdcch_slice.v FORCE
-	$(call stamp,$(SLICE_FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(SLICE_OUTLINE))
+	$(call stamp,$(SLICE_FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(SLICE_OUTLINE) $(PNR_EXE))
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.stamp
 	$(call floorplan_recipe,pdcch_slice,$(firstword $(SLICE_SDC)))
@@ -110,7 +111,7 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.stamp
 	$(call place_recipe,pdcch_slice)
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/pdcch_top.v $(SLICE_VIEWS) FORCE
-	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(FLOW_DONT_USE) $(PNR_EXE))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call floorplan_recipe,pdcch_top,$(TOP_SDC))
@@ -123,7 +124,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 
 LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl)
 # A level's own clock tree scripts, such as the top's H-tree
-level_clock_tree = $(wildcard flow/scripts/$(patsubst pdcch_%,%,$(1))_clock_*.tcl)
+level_clock_tree = $(wildcard flow/scripts/$(patsubst pdcch_%,%,$(1))_clock_*.tcl flow/scripts/$(patsubst pdcch_%,%,$(1))_final_*.tcl)
 
 # Each stage is reported at the slow and the fast corner, one corner a session, with wires estimated from
 # placement, from global routes or extracted. The top also reads the slice's own insertion at that corner from the
@@ -161,7 +162,31 @@ $(eval $(call later_stage,pdcch_slice,final,route,$(FINAL_TARGETS),6_final.odb,e
 $(eval $(call later_stage,pdcch_top,cts,place,do-cts,4_cts.odb,placement,$(TOP_SDC)))
 $(eval $(call later_stage,pdcch_top,grt,cts,do-grt,5_1_grt.odb,global_routing,$(TOP_SDC)))
 $(eval $(call later_stage,pdcch_top,route,grt,$(ROUTE_TARGETS),5_route.odb,extraction,$(TOP_SDC)))
-$(eval $(call later_stage,pdcch_top,final,route,$(FINAL_TARGETS),6_final.odb,extraction,$(TOP_SDC)))
+$(eval $(call later_stage,pdcch_top,final,eco,$(FINAL_TARGETS),6_final.odb,extraction,$(TOP_SDC)))
+
+# ROUTED ECO
+# The top's routed database gets a scripted repair of setup and hold on extracted wires, at both corners and with
+# the flow's own constraint settings, and the final stage starts from it.
+ECO_SETTINGS = ECO_ROUNDS=3 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=30
+FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	@echo "eco: pdcch_top, log in $(TOP_DIR)/eco.log"
+	@$(ECO_SETTINGS) ECO_THREADS=$(THREADS) DB_IN=$(TOP_DIR)/route.odb DB_OUT=$@.new ECO_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(SLICE_DIR)/views/pdcch_slice_slow.lib" \
+	  ECO_FAST_LIBS="$(call corner_libs,FF) $(SLICE_DIR)/views/pdcch_slice_fast.lib" \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_CELLS)' \
+	  $(call pnr_script,flow/scripts/top_eco.tcl) > $(TOP_DIR)/eco.log 2>&1 || { tail -40 $(TOP_DIR)/eco.log ; exit 1 ; }
+	@mv $@.new $@
+	@cp $@ $(call results,pdcch_top)/5_route.odb
+	@$(call write_def,$@,$(TOP_DIR)/eco.def)
+	@$(call stage_report,pdcch_top,eco,$(TOP_SDC),extraction,slow,SS)
+	@$(call stage_report,pdcch_top,eco,$(TOP_SDC),extraction,fast,FF)
+	@cat $(TOP_DIR)/reports/eco_slow.txt $(TOP_DIR)/reports/eco_fast.txt > $(TOP_DIR)/eco_report.txt
 
 # CHANNEL CONGESTION
 # The top is routed globally from one of its stages, and the routes across the channels between the north and
@@ -201,7 +226,7 @@ final: $(SLICE_DIR)/final.gds $(TOP_DIR)/final.gds
 
 # SLICE VIEWS
 # The top takes the slice's abstract and timing from its latest stage, one corner a session.
-SLICE_VIEW_STAGE ?= place
+SLICE_VIEW_STAGE ?= final
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb FORCE
 	$(call stamp,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb flow/scripts/write_views.tcl $(SLICE_SDC),$(SLICE_VIEW_STAGE))
 
@@ -307,6 +332,26 @@ check-floorplan-selftest: $(SLICE_DIR)/place.odb
 # The bench at one, two and four lanes against the specification's throughput, and the refusal of three.
 lanes:
 	SIM_VERILATE='$(SIM_VERILATE)' THREADS=$(THREADS) bash tests/lanes/run_lanes.sh
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, then the project's own scripts for what the command does not
+# judge. Every step runs; the target fails if any did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_SCRIPTS = check-floorplan check-chains scan-shift-slice scan-shift-top sim-no-x targets-slice targets-top \
+	flat-timing equiv
+signoff: final
+	@status=0 ; \
+	signoff run signoff/pdcch_slice.toml -j $(SIGNOFF_JOBS) || status=1 ; \
+	signoff run signoff/pdcch_top.toml -j $(SIGNOFF_JOBS) || status=1 ; \
+	for script in $(SIGNOFF_SCRIPTS) ; do \
+	  echo "own check $$script" ; $(MAKE) --no-print-directory THREADS=$(THREADS) $$script || status=1 ; \
+	done ; \
+	echo "own check ir-split" ; \
+	$(MAKE) --no-print-directory ir-split SLICE_IR_REPORT=$(BUILD)/signoff/pdcch_slice TOP_IR_REPORT=$(BUILD)/signoff/pdcch_top || status=1 ; \
+	exit $$status
+
+# Further targets, one make file per topic
+include $(sort $(wildcard make/*.mk))
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -1,19 +1,18 @@
 # FLAT TIMING
 # The top is timed flat with its four slices, one mode and one corner a session, from each level's netlist and
 # parasitics: the top's own, and the slice's netlist once with its parasitics read for every instance. By default
-# both come from the levels' databases, the slice's extracted and the top's estimated from placement with its clock
-# taken as ideal to the slices' taps (matched), until the top is routed. Once it is, set FLAT_TOP_DB to its routed
-# database with FLAT_TOP_PARASITICS = extraction and FLAT_TOP_CLOCK = propagated, or point the netlist and SPEF
-# variables at finished files.
+# both come from the levels' final databases, extracted, with the top's clock propagated through its tree. A placed
+# top can be timed with FLAT_TOP_PARASITICS = placement and FLAT_TOP_CLOCK = matched, which takes the clock as ideal
+# to the slices' taps.
 .PHONY: flat-timing flat-timing-runs flat-timing-selftest budgets budgets-update
 
 FLAT_DIR = $(BUILD)/flat
 FLAT_THREADS ?= 4
 FLAT_JOBS ?= 4
 FLAT_SLICE_DB ?= $(SLICE_DIR)/final.odb
-FLAT_TOP_DB ?= $(TOP_DIR)/place.odb
-FLAT_TOP_PARASITICS ?= placement
-FLAT_TOP_CLOCK ?= matched
+FLAT_TOP_DB ?= $(TOP_DIR)/final.odb
+FLAT_TOP_PARASITICS ?= extraction
+FLAT_TOP_CLOCK ?= propagated
 FLAT_SLICE_NETLIST ?= $(FLAT_DIR)/inputs/pdcch_slice.v
 FLAT_SLICE_SPEF ?= $(FLAT_DIR)/inputs/pdcch_slice.spef
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/inputs/pdcch_top.v
