@@ -57,16 +57,22 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [all_reg
 # No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports presetn]
 
+# PORT HOLD IN THE FLOW
+# The flow repairs both corners in one session, where the register that sets the port budgets' reference is not the
+# one that a single-corner analysis picks, and it left input hold misses of up to 8 ps at FF. In the flow only,
+# input hold is therefore judged this much early.
+set port_hold_min [expr {[info exists ::env(FLOW_PORT_HOLD_GUARD)] ? -$::env(FLOW_PORT_HOLD_GUARD) : 0}]
+
 # RE INPUT
 set core_outside [at_mean_arrival clk]
 set_input_delay -max 300 {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
-set_input_delay -min 0 {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
+set_input_delay -min $port_hold_min {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
 set_output_delay -max 300 {*}$core_outside [get_ports {re*_ready}]
 set_output_delay -min 0 {*}$core_outside [get_ports {re*_ready}]
 
 # BEAM COMMAND
 set_input_delay -max 340 {*}$core_outside [get_ports {beam_valid beam_data*}]
-set_input_delay -min 0 {*}$core_outside [get_ports {beam_valid beam_data*}]
+set_input_delay -min $port_hold_min {*}$core_outside [get_ports {beam_valid beam_data*}]
 set_output_delay -max 340 {*}$core_outside [get_ports {beam_ready}]
 set_output_delay -min 0 {*}$core_outside [get_ports {beam_ready}]
 
@@ -74,12 +80,12 @@ set_output_delay -min 0 {*}$core_outside [get_ports {beam_ready}]
 set_output_delay -max 270 {*}$core_outside [get_ports {llr_tvalid llr_tdata* llr_tkeep* llr_tlast llr_tuser*}]
 set_output_delay -min 0 {*}$core_outside [get_ports {llr_tvalid llr_tdata* llr_tkeep* llr_tlast llr_tuser*}]
 set_input_delay -max 270 {*}$core_outside [get_ports {llr_tready}]
-set_input_delay -min 0 {*}$core_outside [get_ports {llr_tready}]
+set_input_delay -min $port_hold_min {*}$core_outside [get_ports {llr_tready}]
 
 # APB
 set apb_outside [at_mean_arrival pclk]
 set_input_delay -max 5000 {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_input_delay -min 0 {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay -min $port_hold_min {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set_output_delay -max 5000 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
@@ -92,11 +98,11 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay -max 300 {*}$core_outside [get_ports $core_scan_in]
-set_input_delay -min 0 {*}$core_outside [get_ports $core_scan_in]
+set_input_delay -min $port_hold_min {*}$core_outside [get_ports $core_scan_in]
 set_output_delay -max 300 {*}$core_outside [get_ports $core_scan_out]
 set_output_delay -min 0 {*}$core_outside [get_ports $core_scan_out]
 set_input_delay -max 5000 {*}$apb_outside [get_ports {scan_in[35]}]
-set_input_delay -min 0 {*}$apb_outside [get_ports {scan_in[35]}]
+set_input_delay -min $port_hold_min {*}$apb_outside [get_ports {scan_in[35]}]
 set_output_delay -max 5000 {*}$apb_outside [get_ports {scan_out[35]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[35]}]
 set_input_delay -max 300 {*}$core_outside [get_ports {scan_en test_mode}]

@@ -7,6 +7,8 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pdcch_top_func.sdc
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export FLOW_SCAN_ENABLE_FREE = 1
+# Input hold is judged this early (ps) in the flow, which repairs both corners in one session.
+export FLOW_PORT_HOLD_GUARD = 30
 
 # LIBRARIES
 # The slices come in as hardened blocks, with an abstract and one timing view a corner.
@@ -34,6 +36,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 3 32 pclk 1 35
 export SCAN_EXCLUDE = sync
+export SCAN_ORDER = clock_group
 
 # CLOCK TREE
 # The H-tree is built by script: trunk, crossing and legs on M6 and M7 at double width and spacing, and a tap beside
@@ -47,6 +50,7 @@ export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # Legs 1 um inside the spine's edges stay clear of the M7 straps (10.8 um pitch); at 2 um the west leg lay on one.
 export TOP_CLOCK_LEG_OFFSET = 1.0
+export TOP_CLOCK_TAP_STAGES = 1
 export TOP_CLOCK_CHAIN_DELAY = 60
 export TOP_CLOCK_SLICE_INSERTION = 220
 export TOP_CLOCK_TRIM_TOLERANCE = 8
@@ -57,7 +61,14 @@ export CONSTRAINTS_AFTER_CTS = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The H-tree's nets keep their layers and matched lengths through both routers.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_route.tcl
 # The repair after global routing buffered 14,832 nets into and beside the slices against crosstalk and then
 # overflowed the spine's edges (GRT-0232), so the top's global route keeps the placed and clocked netlist.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl

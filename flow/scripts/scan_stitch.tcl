@@ -96,27 +96,90 @@ proc port_location {port core master} {
   return [list $x $y]
 }
 
+# A serpentine through the rows that a set of flops occupies, north to south.
+proc serpentine {members row_height} {
+  set rows {}
+  foreach flop $members {
+    dict lappend rows [expr {int([lindex $flop 2] / $row_height)}] $flop
+  }
+  set order {}
+  set westward 0
+  foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set sorted [lsort -integer -index 1 [dict get $rows $row]]
+    if {$westward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set westward [expr {!$westward}]
+  }
+  return $order
+}
+
+# CLOCK GROUPS
+# With SCAN_ORDER = clock_group, the flops that will share a leaf tree follow each other in the chain: those
+# behind one clock gate, and the ungated ones of each quadrant around the die's centre, which the top's H-tree
+# feeds from separate taps. A link between two trees needs hold buffers for their skew, so only the few links
+# between groups do.
+proc clock_group {flop centre_x centre_y} {
+  set inst [lindex $flop 0]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name [[$driver getInst] getName]
+  } else {
+    set x [lindex $flop 1]
+    set y [lindex $flop 2]
+    set name ungated
+  }
+  return [list [expr {$y > $centre_y ? "north" : "south"}] [expr {$x < $centre_x ? "west" : "east"}] $name $y]
+}
+
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location"}]
+set die [$block getDieArea]
+set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
 foreach {clock count first} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     error "scan stitching: no scan flops on clock $clock"
   }
   set members [lsort -integer -decreasing -index 2 [dict get $flops $clock]]
+  if {$scan_order eq "clock_group"} {
+    set groups {}
+    foreach flop $members {
+      lassign [clock_group $flop $die_centre_x $die_centre_y] half side name y
+      dict lappend groups [list $half $side $name] $flop
+      dict set group_y [list $half $side $name] $y
+    }
+    # Quadrants in the order NW, SW, SE, NE, so that the chain's ends meet the ports at the north edge; within
+    # a quadrant, groups by their gate's height.
+    set rank [dict create north_west 0 south_west 1 south_east 2 north_east 3]
+    set keys {}
+    foreach key [dict keys $groups] {
+      lassign $key half side name
+      lappend keys [list [dict get $rank ${half}_$side] [dict get $group_y $key] $key]
+    }
+    set descending [dict create 0 1 1 1 2 0 3 0]
+    set members {}
+    foreach quadrant {0 1 2 3} {
+      set inside [lsearch -all -inline -index 0 $keys $quadrant]
+      set inside [lsort -real -index 1 [expr {[dict get $descending $quadrant] ? "-decreasing" : "-increasing"}] $inside]
+      foreach entry $inside {
+        lappend members {*}[serpentine [dict get $groups [lindex $entry 2]] $row_height]
+      }
+    }
+    puts "scan stitching: $clock flops in [dict size $groups] clock groups"
+  }
   set total [llength $members]
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set rows {}
-    foreach flop $band {
-      dict lappend rows [expr {int([lindex $flop 2] / $row_height)}] $flop
-    }
-    set order {}
-    set westward 0
-    foreach row [lsort -integer -decreasing [dict keys $rows]] {
-      set sorted [lsort -integer -index 1 [dict get $rows $row]]
-      if {$westward} {
-        set sorted [lreverse $sorted]
-      }
-      lappend order {*}$sorted
-      set westward [expr {!$westward}]
+    if {$scan_order eq "clock_group"} {
+      set order $band
+    } else {
+      set order [serpentine $band $row_height]
     }
 
     set index [expr {$first + $chain}]

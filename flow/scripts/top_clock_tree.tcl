@@ -116,20 +116,30 @@ set row_offset 1.0
 set trunk [clock_buffer clock_root_buffer $tree_master $trunk_x [expr {$pin_y - $row_offset}] $root_net]
 set cross [clock_buffer clock_centre_buffer $tree_master $trunk_x $centre_y $trunk]
 set tree_nets [list [$root_net getName] [$trunk getName] [$cross getName]]
+# One leg buffer a quadrant, a row above or below the crossing, so that each leg is a straight run to one tap.
 set leg_nets {}
-dict for {side x} $legs {
-  set leg [clock_buffer clock_leg_${side}_buffer $tree_master $x $centre_y $cross]
-  dict set leg_nets $side $leg
+foreach quadrant [lsort [dict keys $taps]] {
+  lassign [split $quadrant _] half side
+  set y [expr {$centre_y + ($half eq "north" ? $row_offset : -$row_offset)}]
+  set leg [clock_buffer clock_leg_${quadrant}_buffer $tree_master [dict get $legs $side] $y $cross]
+  dict set leg_nets $quadrant $leg
   lappend tree_nets [$leg getName]
 }
 
 # TAPS
+# Delay stages ahead of each tap move the slices and the spine's chained registers later against the spine's gated
+# registers, whose gates hang on the leg and whose leaf trees come out latest, so that they spread less.
+set tap_stages $::env(TOP_CLOCK_TAP_STAGES)
 set tap_nets {}
 dict for {quadrant tap} $taps {
   lassign $tap slice y
   set side [lindex [split $quadrant _] 1]
-  set tap_net [clock_buffer clock_tap_${quadrant}_buffer $tree_master [dict get $legs $side] $y \
-                 [dict get $leg_nets $side]]
+  set tap_input [dict get $leg_nets $quadrant]
+  for {set stage 0} {$stage < $tap_stages} {incr stage} {
+    set tap_input [clock_buffer clock_lead_${quadrant}_${stage}_buffer $delay_master [dict get $legs $side] $y $tap_input]
+    lappend tree_nets [$tap_input getName]
+  }
+  set tap_net [clock_buffer clock_tap_${quadrant}_buffer $tree_master [dict get $legs $side] $y $tap_input]
   [$slice findITerm clk] connect $tap_net
   dict set tap_nets $quadrant $tap_net
   lappend tree_nets [$tap_net getName]
@@ -145,7 +155,7 @@ dict for {quadrant tap} $taps {
   set inward [expr {$side eq "west" ? 1.0 : -1.0}]
   dict set gate_nets $quadrant [clock_buffer clock_gates_${quadrant}_buffer $tree_master \
                                   [expr {[dict get $legs $side] + $inward * 1.5}] [expr {$y + 1.0}] \
-                                  [dict get $leg_nets $side]]
+                                  [dict get $leg_nets $quadrant]]
 }
 
 # SPINE DELAY CHAINS
@@ -220,6 +230,9 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+
+# ROUTES OF THE TREE
+source $::env(FLOW_SCRIPTS)/top_clock_route.tcl
 
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $::env(CTS_BUF_LIST) \
                        -sink_clustering_enable -repair_clock_nets]

@@ -56,16 +56,17 @@ set gap 1.0
 set placed 0
 
 # NORTH EDGE
+# Data pins stay off M7, whose straps reach the die's edge; the router found M7 pins beside them too close.
 place_pin -pin_name clk -layer M7 -location [list $middle $die_height] -force_to_die_boundary
 incr placed
-incr placed [place_row [ports_matching {^re0_ ^re2_}] north $spine_west [expr {$middle - $gap}] {M5 M7}]
-incr placed [place_row [ports_matching {^re1_ ^re3_}] north [expr {$middle + $gap}] $spine_east {M5 M7}]
+incr placed [place_row [ports_matching {^re0_ ^re2_}] north $spine_west [expr {$middle - $gap}] {M3 M5}]
+incr placed [place_row [ports_matching {^re1_ ^re3_}] north [expr {$middle + $gap}] $spine_east {M3 M5}]
 
 # SOUTH EDGE
 set quarter [expr {($spine_east - $spine_west) / 4.0}]
-incr placed [place_row [ports_matching {^scan_en$ ^test_mode$ ^scan_in}] south $spine_west [expr {$spine_west + $quarter}] {M5 M7}]
-incr placed [place_row [ports_matching {^llr_}] south [expr {$spine_west + $quarter}] [expr {$spine_east - $quarter}] {M5 M7}]
-incr placed [place_row [ports_matching {^scan_out}] south [expr {$spine_east - $quarter}] $spine_east {M5 M7}]
+incr placed [place_row [ports_matching {^scan_en$ ^test_mode$ ^scan_in}] south $spine_west [expr {$spine_west + $quarter}] {M3 M5}]
+incr placed [place_row [ports_matching {^llr_}] south [expr {$spine_west + $quarter}] [expr {$spine_east - $quarter}] {M3 M5}]
+incr placed [place_row [ports_matching {^scan_out}] south [expr {$spine_east - $quarter}] $spine_east {M3 M5}]
 
 # WEST EDGE, CHANNEL MOUTH
 incr placed [place_row [ports_matching {^rst_n$ ^beam_ ^pclk$ ^presetn$ ^apb_}] west $channel_south $channel_north {M4 M6}]

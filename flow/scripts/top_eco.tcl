@@ -1,0 +1,34 @@
+# ROUTED ECO
+# The top's setup and hold are repaired on extracted wires of the routed database, with both corners loaded,
+# and fill is put back around the new cells. Clock and tree buffers stay as they are.
+set_thread_count $::env(ECO_THREADS)
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach pattern $::env(ECO_[string toupper $corner]_LIBS) {
+    foreach lib [glob $pattern] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# FILL
+# Fillers leave no room for buffers; they come back after the repair.
+remove_fillers
+
+# REPAIR
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -droute_end_iter 32]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(DB_OUT)
