@@ -1,4 +1,4 @@
-include = "signoff/pdcch_top.limits.toml"
+include = ["signoff/pdcch_top.limits.toml", "signoff/pdcch_top_bumps.toml"]
 design = "designs/pdcch_top.json"
 
 [files]
