@@ -344,7 +344,7 @@ signoff: final
 	signoff run signoff/pdcch_slice.toml -j $(SIGNOFF_JOBS) || status=1 ; \
 	signoff run signoff/pdcch_top.toml -j $(SIGNOFF_JOBS) || status=1 ; \
 	for script in $(SIGNOFF_SCRIPTS) ; do \
-	  echo "own check $$script" ; $(MAKE) --no-print-directory THREADS=$(THREADS) $$script || status=1 ; \
+	  echo "own check $$script" ; $(MAKE) --no-print-directory THREADS=$(THREADS) STAGE=final $$script || status=1 ; \
 	done ; \
 	echo "own check ir-split" ; \
 	$(MAKE) --no-print-directory ir-split SLICE_IR_REPORT=$(BUILD)/signoff/pdcch_slice TOP_IR_REPORT=$(BUILD)/signoff/pdcch_top || status=1 ; \

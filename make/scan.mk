@@ -1,9 +1,9 @@
 # SCAN CHECKS
 # The chains are traced in each level's database and shifted in the simulator through the level's netlist.
-# The databases default to the placed stage; name another stage's database to check it (final.odb).
+# The databases default to the final stage; name another stage's database to check it (place.odb).
 SCAN_DIR = $(BUILD)/scan
-SCAN_SLICE_DB ?= $(SLICE_DIR)/place.odb
-SCAN_TOP_DB ?= $(TOP_DIR)/place.odb
+SCAN_SLICE_DB ?= $(SLICE_DIR)/final.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/final.odb
 SCAN_THREADS ?= 4
 
 # The test plan's chain counts: eight a slice, and the top's 36 scan ports.
