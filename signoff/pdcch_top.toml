@@ -46,3 +46,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the spine's flops become scan flops after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["beam_data[19]", "beam_data[20]", "beam_data[21]", "beam_data[22]", "beam_data[23]", "beam_data[24]", "beam_data[25]", "beam_data[26]", "beam_data[27]", "beam_data[28]", "beam_data[29]", "beam_data[30]", "beam_data[31]"]
+reason = "bits 31:19 of the beam command are ignored, as the interface specification gives them"
+
+[[allow]]
+what = "constant_output"
+names = ["llr_tuser[14]", "llr_tuser[15]"]
+reason = "bits 15:14 of the LLR user field are zero, as the interface specification gives them"
+
+# CROSSINGS
+# Configuration and status cross between pclk and clk by four-phase handshakes; the held words are taken only
+# once the synchronized request or acknowledge is seen.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_spine.u_core_reset_sync.stage", "u_spine.u_re_port_reset_sync.stage", "u_spine.u_beam.u_input.u_port_reset_sync.stage", "u_spine.u_llr.u_port_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset asserts the four clk-domain reset synchronizers' clear pins and is released through their two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_spine.u_apb_reset_sync.stage"]
+modes = ["func"]
+reason = "the APB reset asserts the pclk-domain reset synchronizer's clear pins and is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_spine.u_apb_reset_sync.stage[1]"]
+to = ["u_spine.u_regs.u_commit.u_request_sync.meta"]
+modes = ["func"]
+reason = "the synchronized APB reset drops the commit request at once, so it reaches the request's synchronizer beside the request itself"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_regs.u_bank.request_q", "u_spine.u_regs.u_bank.status_ack_q", "u_spine.u_regs.u_commit.ack_q", "u_spine.u_regs.u_commit.armed_q", "u_spine.u_regs.u_commit.configured_q", "u_spine.u_regs.u_status.request_q"]
+gated_by = ["u_spine.u_apb_reset_sync.stage[1]", "presetn"]
+reason = "commit request and acknowledge, the core's armed and configured flags, and the status request and acknowledge, each through a two-flop synchronizer; the APB reset drops the commit request at once"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_regs.u_bank.gain_q", "u_spine.u_regs.u_bank.timeout_q", "u_spine.u_regs.u_bank.shift_q", "u_spine.u_regs.u_bank.g_carrier[*].carrier_value_q", "u_spine.u_regs.u_bank.g_carrier[*].g_coreset[*].coreset_value_q"]
+to = ["u_spine.u_regs.u_commit.buffer_*"]
+reason = "configuration words held in the pclk domain while the commit request is up, and taken into the core's buffer only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_regs.u_status.snap_*"]
+to = ["u_spine.u_regs.u_bank.*"]
+reason = "status snapshots held in the clk domain while the status request is up, and taken by the APB side only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset synchronizer asserts at once through its clear, so the assertion reaches the registers that take the synchronized reset in the same cycle; they take it as a synchronous reset, and its release is timed from the synchronizer's last stage"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs pass straight to the slices' chains, which shift only with scan_en high; functional mode holds scan_en low, as the testbench asserts"
