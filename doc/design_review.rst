@@ -153,7 +153,12 @@ their plusargs.
      - Only the APB slave's ``pclk`` registers and the beam input register sit
        at the mouth. The shadow registers and the broadcasts sit at the
        spine's centre.
-     - Global route of the top with the channel's congestion.
+     - Global route of the top with the channel's congestion (``make
+       congestion``): the channel carries 134 nets on 24% of its tracks.
+       Global route of the routed build still leaves 153 tracks of overflow
+       in the spine's LLR region, so the target of no overflow is open
+       (``signoff/pending``); detailed routing ends with no violation (run
+       record *Top through routing*).
    * - R2-1
      - History stayed counted when a CORESET moved to another beam on the same
        panel at the same position. The time filter and the CPE then mixed the
@@ -194,7 +199,11 @@ their plusargs.
      - serious
      - The request falls first and the registers clear four ``pclk`` cycles
        later. A commit whose broadcast has not started is cancelled.
-     - ``+case=reset_apb``.
+     - ``+case=reset_apb``, with APB resets 1 to 3 ``clk`` cycles after a
+       commit request and a write in the first ``pclk`` cycle after the
+       release, and the testbench assertion that ``apb_pready`` stays low for
+       two ``pclk`` edges after ``presetn`` rises. A clear at the first
+       ``pclk`` edge instead of the fourth is not told apart by any run.
    * - R2-6
      - After a core reset alone, traffic was accepted before the configuration
        had been restored.

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``pdcch_top`` is delivered to chip integration as a hard block of about
-331 x 376 um in ASAP7 (the trial placement's die). It demodulates the PDCCH of up to eight carriers and is
-placed between the front end's symbol memory (north), beam management and the
+``pdcch_top`` is delivered to chip integration as a hard block of
+324.864 x 367.998 um in ASAP7. It demodulates the PDCCH of up to eight
+carriers and is placed between the front end's symbol memory (north), beam management and the
 APB fabric (west) and the PDCCH decoder (south). It has one core clock at
 1474.56 MHz, an APB clock at 100 MHz and a single supply (VDD and VSS). Inside
 it are four hardened slices and a soft spine, as described in the

@@ -256,9 +256,9 @@ The top places the four slices in a 2x2 arrangement around a vertical spine,
 planned at about 40 um and placed at 51.84 um because the spine came out near
 55,000 cells (section Size). The east slices are placed R0 and the west slices
 MY, which turns the pins of all four towards the spine. The channel between the
-north and south slices is at most 10 um (9.84 um placed). The die is two slice
+north and south slices is at most 10 um (9.858 um placed). The die is two slice
 widths and the spine across, two slice heights and the channel down, and a few
-microns at the edges: about 331 x 376 um.
+microns at the edges: 324.864 x 367.998 um with the frozen slice outline.
 
 +----------------------------------------+-------------------------------------+-------+------------------------------+
 | Pins                                   | Edge                                | Count | Room                         |
@@ -557,8 +557,8 @@ the slice synthesizes to 58,707 cells with 12,550 flops and the spine and top
 to 56,308 cells with 20,418 flops, so the whole block has 291,136 cells, 0.4%
 over the planned 290,000, and the planned size stands. The spine is near twice
 the plan's 30,000 cells, mostly in the LLR FIFOs (about 9,200 flops) and the
-status snapshots, so it is 51.84 um wide instead of 40 and the die is about
-331 x 376 um.
+status snapshots, so it is 51.84 um wide instead of 40 and the die is
+324.864 x 367.998 um.
 
 +------------------------------+------------------------------------------------------+
 | Item                         | Planned (estimate)                                   |
@@ -569,6 +569,17 @@ status snapshots, so it is 51.84 um wide instead of 40 and the die is about
 +------------------------------+------------------------------------------------------+
 | Slice core                   | 136 x 177 um at 66% utilization (first estimate)     |
 +------------------------------+------------------------------------------------------+
-| Top die                      | about 316 x 370 um (331 x 376 um placed)             |
+| Top die                      | about 316 x 370 um (324.864 x 367.998 um placed)     |
 +------------------------------+------------------------------------------------------+
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 28edf27, the last change to ``rtl/``. Its last two
+changes came from the first full pass: the testbench holds the design's
+assertions off until the power-on reset has acted (gate-level runs from random
+starts), and the spine's RE input clock gates open without ``re_valid``
+(setup of the routed top). The slice outline is frozen with it: 134.784 um
+wide and 175.230 um high (23,618.2 |um2|), the outline that the slice's cell
+and macro area gives at 66% utilization, 1.3:1. The slice routes at 68.0%
+(run record *Whole sign-off runs*). Later changes to the RTL are ECOs.
