@@ -4,8 +4,9 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 DESIGNS ?= designs
 
-# A frozen slice outline, "WIDTH HEIGHT" in microns; empty while it follows the cell area.
-SLICE_OUTLINE ?=
+# The slice outline, "WIDTH HEIGHT" in microns, frozen with the RTL at the size that 66% utilization gave;
+# empty, it follows the cell area.
+SLICE_OUTLINE ?= 134.784 175.230
 export SLICE_OUTLINE
 
 include tools/tools.mk
