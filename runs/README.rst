@@ -6,7 +6,10 @@ functional SDC (5% derates, 20 ps uncertainty), in ps; TNS in ns; hold is the
 worst hold slack at SS. Synthesis figures are the synthesis estimate (wires by
 fanout, before repair); placed figures use parasitics estimated from placement
 with scan flops swapped in and ideal clocks. A dash means the stage was not
-reached or the figure not taken.
+reached or the figure not taken. From the top's route trial on, hold is the
+worst hold slack at FF, and the slice's sign-off row gives the sign-off
+command's own figures. The top's trials ran on edits that commit 88368f4
+holds, each with the ones before it.
 
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | Run                  | Commit  | Level  | Stage       | WNS     | TNS     | Hold   | Overflow | DRC | Cells / area (um2)   |
@@ -45,6 +48,18 @@ reached or the figure not taken.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | top clock trial      | 5cec092 | top    | grt         | -85.6   | -       | -63.8  | 13,433   | -   | -                    |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, scan by group   | 88368f4 | top    | cts         | -16.8   | -0.03   | +27.9  | -        | -   | - / 12,381           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, keep-outs       | 88368f4 | top    | grt         | -138.5  | -19.68  | -12.1  | 441      | -   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top route trial      | 88368f4 | top    | route       | -66.9   | -11.89  | -23.5  | -        | 11  | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top final build      | fede2cf | top    | route       | -32.1   | -0.79   | -23.7  | 153      | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top final build      | fede2cf | top    | eco, GDS    | -49.0   | -1.82   | -22.7  | -        | 0   | 69,582 / 12,347      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice sign-off       | fede2cf | slice  | sign-off    | +7.9    | 0       | +6.5   | -        | 0   | 64,708 / 9,850       |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -63,3 +78,6 @@ Records
   congestion of DR-13.
 - *Early sign-off of the placed levels*: excerpts of the sign-off command's
   early check on both placed levels.
+- *Top through routing*: channel keep-outs, scan chains by clock group, the
+  H-tree's legs and routes, the routed ECO and the top's GDS.
+- *Whole sign-off runs*: the sign-off command's whole runs on both levels.
