@@ -35,25 +35,27 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # CORE PORTS
+# Outside these ports takes 4 ns of the 10 ns shift period at each end, which leaves 2 ns for the paths from the
+# resets, bypassed in test mode, to the ready and APB outputs.
 set core_outside [at_mean_arrival clk]
-set_input_delay -max 5000 {*}$core_outside [get_ports {re*_valid re*_data* re*_last beam_valid beam_data* llr_tready}]
+set_input_delay -max 4000 {*}$core_outside [get_ports {re*_valid re*_data* re*_last beam_valid beam_data* llr_tready}]
 set_input_delay -min 0 {*}$core_outside [get_ports {re*_valid re*_data* re*_last beam_valid beam_data* llr_tready}]
-set_output_delay -max 5000 {*}$core_outside [get_ports {re*_ready beam_ready llr_tvalid llr_tdata* llr_tkeep* llr_tlast llr_tuser*}]
+set_output_delay -max 4000 {*}$core_outside [get_ports {re*_ready beam_ready llr_tvalid llr_tdata* llr_tkeep* llr_tlast llr_tuser*}]
 set_output_delay -min 0 {*}$core_outside [get_ports {re*_ready beam_ready llr_tvalid llr_tdata* llr_tkeep* llr_tlast llr_tuser*}]
 
 # APB
 set apb_outside [at_mean_arrival pclk]
-set_input_delay -max 5000 {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay -max 4000 {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set_input_delay -min 0 {*}$apb_outside [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_output_delay -max 5000 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -max 4000 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # RESETS
 # In shift the tester holds both resets steady; with test_mode they bypass their synchronizers and reach the
 # flops' reset gates, so they are timed as inputs of their clocks.
-set_input_delay -max 5000 {*}$core_outside [get_ports rst_n]
+set_input_delay -max 4000 {*}$core_outside [get_ports rst_n]
 set_input_delay -min 0 {*}$core_outside [get_ports rst_n]
-set_input_delay -max 5000 {*}$apb_outside [get_ports presetn]
+set_input_delay -max 4000 {*}$apb_outside [get_ports presetn]
 set_input_delay -min 0 {*}$apb_outside [get_ports presetn]
 
 # SCAN

@@ -30,8 +30,8 @@ output_ns = [0.0, 0.3]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[mode]]
 name = "func"
