@@ -1,0 +1,131 @@
+Whole sign-off runs
+===================
+
+The sign-off command ran in full (every mode, corner and group) on each level,
+the slice first, on the build of the project's own tree, with ``-j 6``. The
+slice's second run used the RTL and testbench of commit 28edf27 and a slice
+built with the flow that commit fede2cf holds (no later commit changes the
+slice); its figures were recorded in ``runs/signoff.csv`` with ``--record``.
+
+Slice
+-----
+
+The first whole run failed three checks. ``gatesim`` failed every run from
+random and all-ones starts at time zero with ``a_keep_by_half``: the units'
+resets come through a register pipeline, so their state is undefined until the
+power-on reset reaches them, and the RTL assertions judged it before that. The
+testbench now holds assertions off until the power-on release. ``structure``
+found eleven unread inputs, the symbol command's ten reserved bits and
+``test_mode``, now listed with their reasons. ``record`` had no row yet.
+
+The second run passed (48 min 31 s)::
+
+    PASS  structure    7 of 7 items passed, 135 s
+            note: unread inputs that are listed: 11
+    PASS  electrical   13 of 13 items passed, 607 s
+    PASS  slack        36 of 36 items passed, 612 s
+    PASS  routing      6 of 6 items passed, 1528 s
+    PASS  coverage     3 of 3 items passed, 1950 s
+    PASS  gatesim      24 of 24 items passed, 2484 s
+    PASS  rtl          7 of 7 items passed, 2501 s
+            note: not a full proof: 1361 of 39002 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 2518 s
+    PASS  drc          3 of 3 items passed, 2674 s
+            note: the deck ran on 51 of the die's 252 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2891 s
+    SIGNOFF PASS pdcch_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
++----------------------------------+-----------------+
+| Figure                           | Slice           |
++==================================+=================+
+| Setup slack, SS (func)           | +7.9 ps         |
++----------------------------------+-----------------+
+| Hold slack, FF (func)            | +6.5 ps         |
++----------------------------------+-----------------+
+| Clock skew                       | 31.0 ps         |
++----------------------------------+-----------------+
+| Utilization                      | 68.0%           |
++----------------------------------+-----------------+
+| Power (workload)                 | 109.7 mW        |
++----------------------------------+-----------------+
+| Static IR drop                   | 0.959% (6.7 mV) |
++----------------------------------+-----------------+
+| Lines, branches covered          | 99.7%, 98.9%    |
++----------------------------------+-----------------+
+| Mutants caught                   | 86.7%, 85.0%    |
++----------------------------------+-----------------+
+
+Seven mutants survive (the run's notes): the combiner's reset copy and the
+smoother's ``end_3`` flag stuck at 1, two terms of the tracker's and the CPE
+accumulator's carry networks, the condition of the ``staged_shift`` write in
+``slice_ctrl`` inverted, and the reader's reset held off ``slot_count``. None
+has a better test yet. The memories' power and timing are estimates, since
+their views are typical only.
+
+Top
+---
+
+The top's first whole run (``-j 6``, 139 min) was on the build of commit
+fede2cf, with the slice's views, GDS and whole run above. It failed five
+checks::
+
+    FAIL  structure    4 of 6 items passed, 85 s
+            fail constant_output: 2 constant outputs not listed under [[allow]]: llr_tuser[14], llr_tuser[15]
+            fail unread_input: 13 unread inputs not listed under [[allow]]: beam_data[19], ... and 8 more
+    FAIL  crossings    1 of 2 items passed, 255 s
+            fail unlisted/func: 2174 crossings with no [[crossing]] entry
+    PASS  electrical   13 of 13 items passed, 1406 s
+    FAIL  slack        32 of 45 items passed, 1422 s
+            fail setup/func/SS: -0.033157 ns, u_spine.g_slice[3].sum_q[176] to
+                 u_spine.u_cpe.g_slice[3].g_panel[1].hold_q[19]; 59 of 21490 endpoints miss
+            fail hold/func/FF: -0.021757 ns, beam_valid to u_spine.u_beam.u_input.valid_q;
+                 144 of 41912 endpoints miss
+            fail output_setup/shift/SS: -1.0264 ns, presetn to apb_pslverr; 8 of 235 endpoints miss
+            fail removal/shift/SS: -0.089682 ns, rst_n to u_spine.u_beam.u_input.u_port_reset_sync.stage[0]
+    PASS  rtl          6 of 6 items passed, 2378 s
+    PASS  routing      6 of 6 items passed, 2467 s
+    PASS  power        4 of 4 items passed, 2695 s
+            note: each pdcch_slice counts with the 109.7 mW of its own run
+    FAIL  ir           1 of 2 items passed, 2964 s
+            fail drop/VDD: 2.1579 % (at most 2), 15.1 mV at u_slice2 (43.827, 92.937)
+    FAIL  clocks       15 of 16 items passed, 3008 s
+            fail port_skew/func/SS/clk: 0.03793 ns (at most 0.0339), u_spine.u_beam.u_input.data_q[17]/CLK
+    PASS  gatesim      24 of 24 items passed, 3186 s
+    PASS  mutants      2 of 2 items passed, 6011 s
+    PASS  drc          3 of 3 items passed, 8344 s
+            note: the deck ran on 245 of the die's 1221 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pdcch_top (not signed off): 24 passed; failed: structure, crossings, ir, slack, clocks, record
+
+What followed, checked with ``--only`` runs rather than a second whole run:
+
+- The reserved port bits went under ``[[allow]]`` and every crossing under
+  ``[[crossing]]`` with its reason (resets, the handshake synchronizers with
+  the APB reset that drops the commit request, the held configuration and
+  status words, the reset assertion through the synchronizers' clears, the
+  scan inputs): ``--only crossings,structure`` passes (10 of 10, 7 of 7).
+- In the shift mode the resets bypass their synchronizers and reach the ready
+  and APB outputs, and 5 ns outside at each end of the 10 ns period left
+  nothing for that path. Ports other than scan now take 4 ns at each end:
+  ``--only slack,sdc`` passes the shift outputs and sdc (21 of 21), and the
+  slack check is OPEN, every remaining item on ``signoff/pending``.
+- The other misses stand in ``signoff/pending`` with their figures. No
+  whole run of the top has been recorded in ``runs/signoff.csv`` yet.
+
++----------------------------------+----------------------------+
+| Figure                           | Top                        |
++==================================+============================+
+| Setup slack, SS (func)           | -33.2 ps, 59 endpoints     |
++----------------------------------+----------------------------+
+| Hold slack, FF (func)            | -21.8 ps, 144 endpoints    |
++----------------------------------+----------------------------+
+| Static IR drop                   | 2.158% (15.1 mV)           |
++----------------------------------+----------------------------+
+| Mutants caught                   | 90.0%, 85.0%               |
++----------------------------------+----------------------------+
+
+The slack figures here and the flow's own report differ (setup -33.2 against
+-49.0 ps at SS): sign-off times the slices by their Liberty views and reads
+its own extraction.
+
