@@ -11,6 +11,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIS
 PNR_EXE ?= /usr/local/bin/laypnr
 pnr_script = $(PNR_EXE) -no_splash -exit $(1)
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# Hooks that use the router's own commands
+export TOOL_HOOKS := $(CURDIR)/tools/hooks
 
 # SIMULATION
 SIM_EXE ?= poppy
