@@ -69,7 +69,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 write_def = DB_IN=$(1) DEF_OUT=$(2) $(call pnr_script,flow/scripts/write_def.tcl) > $(2).log 2>&1
 
-FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/settings.mk
+FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/scripts/dont_use.tcl flow/settings.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/synth/pdcch_slice.v $(SLICE_SDC) flow/pdcch_slice/config.mk $(FLOORPLAN_SCRIPTS) \
 	$(wildcard flow/scripts/slice_*.tcl)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/pdcch_top.v $(TOP_SDC) flow/pdcch_top/config.mk $(FLOORPLAN_SCRIPTS) \
@@ -123,7 +123,7 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call place_recipe,pdcch_top)
 
-LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl)
+LATER_STAGE_SCRIPTS = $(wildcard flow/scripts/*_cts.tcl flow/scripts/clock_tree_*.tcl flow/scripts/*_route.tcl tools/hooks/*_route.tcl)
 # A level's own clock tree scripts, such as the top's H-tree
 level_clock_tree = $(wildcard flow/scripts/$(patsubst pdcch_%,%,$(1))_clock_*.tcl flow/scripts/$(patsubst pdcch_%,%,$(1))_final_*.tcl)
 
@@ -168,12 +168,12 @@ $(eval $(call later_stage,pdcch_top,final,eco,$(FINAL_TARGETS),6_final.odb,extra
 # ROUTED ECO
 # The top's routed database gets a scripted repair of setup and hold on extracted wires, at both corners and with
 # the flow's own constraint settings, and the final stage starts from it.
-ECO_SETTINGS = ECO_ROUNDS=3 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=30
+ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=30
 FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
+	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl tools/hooks/routed_repair.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "eco: pdcch_top, log in $(TOP_DIR)/eco.log"

@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export SCAN_CHAINS = clk 3 32 pclk 1 35
 export SCAN_EXCLUDE = sync
 export SCAN_ORDER = clock_group
@@ -52,7 +53,10 @@ export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_LEG_OFFSET = 1.0
 export TOP_CLOCK_TAP_STAGES = 1
 export TOP_CLOCK_CHAIN_DELAY = 60
-export TOP_CLOCK_SLICE_INSERTION = 220
+# The trim sees the leaf trees with estimated wires; routed, the spine's groups came out 30 ps later than that
+# (468 ps mean at SS against a target of 436 ps, with the slices' registers at 438 ps), so the target is set
+# 30 ps under the slices' own insertion of about 220 ps.
+export TOP_CLOCK_SLICE_INSERTION = 190
 export TOP_CLOCK_TRIM_TOLERANCE = 8
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -62,8 +66,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # The H-tree's nets keep their layers and matched lengths through both routers.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/top_clock_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOOL_HOOKS)/top_clock_route.tcl
 # The repair after global routing buffered 14,832 nets into and beside the slices against crosstalk and then
 # overflowed the spine's edges (GRT-0232), so the top's global route keeps the placed and clocked netlist.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/slice_geometry.tcl
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
 
 # OUTLINE
 # A frozen outline (width and height in microns) wins over the estimate from the cell area.

@@ -1,7 +1,7 @@
 # CHANNEL KEEP-OUTS
 # The placer spread the spine's cells 8 to 16 um into both channels beside the spine, where they can only be
 # wired along the channel between the slices' obstructions, and global routing overflowed there. Soft blockages
-# keep standard cells out of the channels, except the APB and beam fence at the west mouth, while repair can
+# keep standard cells out of the channels, except the APB fence at the west mouth, while repair can
 # still put buffers on the nets that cross.
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 

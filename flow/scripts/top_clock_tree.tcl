@@ -232,7 +232,7 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTES OF THE TREE
-source $::env(FLOW_SCRIPTS)/top_clock_route.tcl
+source $::env(TOOL_HOOKS)/top_clock_route.tcl
 
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $::env(CTS_BUF_LIST) \
                        -sink_clustering_enable -repair_clock_nets]

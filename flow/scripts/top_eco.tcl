@@ -22,10 +22,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
 # REPAIR
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter 32]
+source $::env(TOOL_HOOKS)/routed_repair.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect

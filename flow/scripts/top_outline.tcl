@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
+source $::env(FLOW_SCRIPTS)/dont_use.tcl
 
 # OUTLINE
 # Two slices each side of the spine, the channel between north and south slices at most 10 um.

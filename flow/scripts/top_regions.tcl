@@ -1,9 +1,9 @@
 # SPINE FENCES
 # The spine is placed by unit, following the data: RE input registers north, loops, CPE, shadow registers and
-# symbol broadcast at the centre, LLR merge south. Only the APB slave and the beam command's input register sit at
-# the west channel mouth. The register bank sits at the centre with the shadow registers: at the mouth, its fan-out
-# to them overflowed the channel. Each fence is sized from its cells' area and leaves the spine's edges free for
-# the slices' boundary registers and the clock tree.
+# symbol broadcast at the centre, LLR merge south. Only the APB slave sits at the west channel mouth. The register
+# bank sits at the centre with the shadow registers: at the mouth, its fan-out to them overflowed the channel. Each
+# fence is sized from its cells' area and leaves the spine's edges free for the slices' boundary registers and the
+# clock tree.
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 
 set block [ord::get_db_block]
@@ -75,9 +75,14 @@ proc port_cone {patterns} {
 # MEMBERS
 # Each cell goes to the first fence whose patterns its name matches; the RE input registers and the gates
 # before them are found from the RE ports.
+# The CPE sums' input registers join the CPE at the centre: the sums then cross the spine in the cycle from the
+# slice's port register, which has over 400 ps in hand, and not in the cycle of the pair adders. The beam command's
+# input registers sit at the spine's west edge, on the spine's own clock, since at the mouth their clock ran along
+# the channel in wire and missed hold at FF.
 set patterns {
-  mouth  {u_regs[.]u_apb[.] u_beam[.]u_input[.]}
-  centre {u_cpe[.] u_loops[.] u_regs[.]u_bank[.] u_regs[.]u_commit[.] u_regs[.]u_status[.] u_beam[.]}
+  mouth  {u_regs[.]u_apb[.]}
+  centre {u_cpe[.] g_slice\[[0-9]\][.]sum_ g_slice\[[0-9]\][.]u_sum_gate[.] u_loops[.] u_regs[.]u_bank[.]
+          u_regs[.]u_commit[.] u_regs[.]u_status[.] u_beam[.]}
   south  {u_llr[.]}
 }
 set members [dict create north [port_cone {^re[0-3]_}] centre {} south {} mouth {}]
