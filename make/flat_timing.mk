@@ -67,7 +67,8 @@ flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(1) FLAT_OUT=$(3) FLAT_THREADS=$(FLAT
 define flat_run
 $(FLAT_DIR)/$(1)_$(2).status: $(FLAT_INPUTS) $(FLAT_DIR)/settings.stamp
 	@echo "flat timing: $(2) mode, $(1) corner, log in $(FLAT_DIR)/$(1)_$(2).log"
-	@rm -f $(FLAT_DIR)/flat_$(1)_$(2).txt $(FLAT_DIR)/boundary_pins_$(1)_$(2).txt $(FLAT_DIR)/boundary_paths_$(1)_$(2).rpt
+	@rm -f $(FLAT_DIR)/flat_$(1)_$(2).txt $(FLAT_DIR)/boundary_pins_$(1)_$(2).txt $(FLAT_DIR)/boundary_paths_$(1)_$(2).rpt \
+	  $(FLAT_DIR)/interfaces_$(1)_$(2).txt
 	@$$(call flat_session,$(1),$(2),$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_SLICE_SPEF)) \
 	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 ; echo $$$$? > $$@
 endef
@@ -83,6 +84,8 @@ flat-timing:
 	  else tail -5 $(FLAT_DIR)/$$run.log ; fi ; \
 	  [ "`cat $(FLAT_DIR)/$$run.status`" = 0 ] || failed=1 ; \
 	done ; \
+	python3 scripts/flat_interfaces.py --dir $(FLAT_DIR) > $(FLAT_DIR)/flat_interfaces.txt || failed=1 ; \
+	cat $(FLAT_DIR)/flat_interfaces.txt ; \
 	if [ $$failed = 1 ] ; then \
 	  echo "flat timing failed; worst boundary paths in $(FLAT_DIR)/boundary_paths_*.rpt" ; exit 1 ; fi
 
@@ -112,19 +115,24 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	@echo "flat timing failed on the loaded slice port, as it must"
 
 # PORT BUDGETS
-# The slice's port budgets derived from the functional flat runs. The derived file goes into the constraints only
-# by budgets-update.
-FLAT_BUDGET_MARGIN ?= 30
-FLAT_BUDGET_HOLD_MARGIN ?= 10
+# The slice's port budgets from the flat runs, -max from the functional run at SS and -min from both runs at FF. The
+# derived file goes into the constraints only by budgets-update, and the slice's sign-off configuration must follow
+# it. SS hold is not read, because one -min serves both corners and SS figures would ask the slice at FF for about
+# twice the delay that it needs.
+FLAT_BUDGET_MARGIN ?= 20
+FLAT_BUDGET_HOLD_MARGIN ?= 4
+# Hold inside a hardened block is 4 to 6 ps worse flat than in the block's own analysis.
+FLAT_BUDGET_BLOCK_HOLD ?= 6
 
-$(FLAT_DIR)/pdcch_slice_budgets.sdc: $(FLAT_DIR)/ss_func.status $(FLAT_DIR)/ff_func.status scripts/derive_budgets.py \
-	  constraints/pdcch_slice_budgets.sdc constraints/pdcch_slice_func.sdc
+$(FLAT_DIR)/pdcch_slice_budgets.sdc: $(addprefix $(FLAT_DIR)/,$(addsuffix .status,$(FLAT_RUNS))) scripts/derive_budgets.py \
+	  make/flat_timing.mk constraints/pdcch_slice_budgets.sdc constraints/pdcch_slice_func.sdc
 	@python3 scripts/derive_budgets.py --current constraints/pdcch_slice_budgets.sdc \
 	  --slice-sdc constraints/pdcch_slice_func.sdc --figures $(FLAT_DIR)/flat_ss_func.txt \
 	  --setup $(FLAT_DIR)/boundary_pins_ss_func.txt \
-	  --hold $(FLAT_DIR)/boundary_pins_ss_func.txt $(FLAT_DIR)/boundary_pins_ff_func.txt \
-	  --margin $(FLAT_BUDGET_MARGIN) --hold-margin $(FLAT_BUDGET_HOLD_MARGIN) \
-	  --out $@.new --comparison $(FLAT_DIR)/budget_comparison.txt > $(FLAT_DIR)/budgets.txt
+	  --hold $(FLAT_DIR)/boundary_pins_ff_func.txt $(FLAT_DIR)/boundary_pins_ff_shift.txt \
+	  --margin $(FLAT_BUDGET_MARGIN) --hold-margin $(FLAT_BUDGET_HOLD_MARGIN) --block-hold $(FLAT_BUDGET_BLOCK_HOLD) \
+	  --out $@.new --comparison $(FLAT_DIR)/budget_comparison.txt \
+	  > $(FLAT_DIR)/budgets.txt
 	@mv $@.new $@
 
 budgets: $(FLAT_DIR)/pdcch_slice_budgets.sdc

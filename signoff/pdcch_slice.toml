@@ -14,11 +14,57 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# Port budgets of the slice: 40% of the period inside it, as constraints/pdcch_slice_budgets.sdc writes them.
+# Port budgets of the slice, derived from flat timing (run record Slice port budgets from flat timing). The first
+# entry is the loosest of them, and each interface tightens it to its own.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4068]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.1562]
+
+[[timing.port]]
+name = "re_*"
+modes = ["func"]
+input_ns = [0.0, 0.468]
+output_ns = [-0.0019, 0.4475]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+input_ns = [0.0, 0.3213]
+output_ns = [-0.0354, 0.3254]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.315]
+output_ns = [-0.0045, 0.1562]
+
+[[timing.port]]
+name = "beam_*"
+modes = ["func"]
+input_ns = [0.0, 0.3903]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["func"]
+output_ns = [-0.0412, 0.394]
+
+[[timing.port]]
+name = "cpe_*"
+modes = ["func"]
+input_ns = [0.0, 0.392]
+output_ns = [-0.0457, 0.3392]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.4001]
+output_ns = [-0.0325, 0.2854]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.4068]
 
 [[timing.port]]

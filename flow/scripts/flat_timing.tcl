@@ -385,6 +385,44 @@ foreach pin $boundary {
 }
 close $shares
 
+# INTERFACES AND TAPS
+# Worst setup and hold slack of each slice's interfaces in each direction, the interface named by the first word of
+# its ports, and each slice's clock arrival at its clk pin. Paths from the top's ports are left out.
+proc interface {port} {
+  set head [lindex [split $port _] 0]
+  return [expr {$head in {rst scan test} ? "reset_scan" : $head}]
+}
+
+set interfaces [dict create]
+foreach side {max min} {
+  foreach record [dict get $records $side] {
+    lassign $record slack kind start finish crossing
+    if {$kind eq "port_slice"} {
+      continue
+    }
+    set key [list [get_name [$crossing instance]] [interface [get_name $crossing]] $kind]
+    set worst [expr {[dict exists $interfaces $key $side] ? [dict get $interfaces $key $side] : $slack}]
+    dict set interfaces $key $side [expr {min($worst, $slack)}]
+  }
+}
+
+set table [open $out_dir/interfaces_$tag.txt w]
+puts $table "# slack slice interface direction setup_ps hold_ps"
+foreach key [lsort [dict keys $interfaces]] {
+  set row [dict get $interfaces $key]
+  set shown [lmap side {max min} {
+    expr {[dict exists $row $side] ? [format %.1f [dict get $row $side]] : "-"}
+  }]
+  puts $table "slack [join $key { }] [join $shown { }]"
+}
+puts $table "# tap slice late_ps early_ps"
+foreach slice [lsort $slices] {
+  set pin [get_pins $slice/clk]
+  puts $table [format "tap %s %.1f %.1f" $slice [get_property $pin arrival_max_rise] \
+                 [get_property $pin arrival_min_rise]]
+}
+close $table
+
 # WORST BOUNDARY PATHS
 set paths [open $out_dir/boundary_paths_$tag.rpt w]
 puts $paths "Worst 50 slice-spine boundary paths, $mode mode, $corner corner"
