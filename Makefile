@@ -285,10 +285,11 @@ sim-four-state:
 	@OUT=$(BUILD)/four_state SIMULATE='$(SIM_RUN)' bash tests/four_state/run_cases.sh
 
 # LAYOUT PICTURES
-# Pictures come from the open viewer, which reads the DEF with the kit's and the memories' LEFs.
+# Pictures come from the open viewer, which reads the DEF with the kit's and the memories' LEFs, with the power
+# wires left out. The floorplan pictures in doc/images are generated from the final DEFs by floorplan-pictures.
 PICTURE_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= final
 picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(BUILD)/$(1)/$(PICTURE_STAGE).def \
 	PICTURE_RESOLUTION=$(2) PICTURE_PNG=$(BUILD)/$(1)/$(PICTURE_STAGE).png \
 	openroad -no_splash -exit flow/scripts/save_image.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \

@@ -1,0 +1,107 @@
+# LAYOUT ANALYSES
+# Figures of the final databases as key-value text in $(BUILD)/analysis: the H-tree and insertion per corner, hold
+# across the slice boundaries, the CPE round trip's stages, the slice's placement density and the pin maps. The
+# databases are read in place and never made here, so a stale database gives stale figures, never a rebuild.
+.PHONY: analysis analysis-clock analysis-hold analysis-round-trip analysis-density analysis-pins floorplan-pictures
+
+ANALYSIS_DIR = $(BUILD)/analysis
+ANALYSIS_THREADS ?= 1
+ANALYSIS_TOP_DB ?= $(TOP_DIR)/final.odb
+ANALYSIS_SLICE_DB ?= $(SLICE_DIR)/final.odb
+ANALYSIS_TOP_DEF ?= $(TOP_DIR)/final.def
+ANALYSIS_SLICE_DEF ?= $(SLICE_DIR)/final.def
+ANALYSIS_SLICE_SDC ?= $(SLICE_SDC)
+ANALYSIS_HOLD_MARGIN ?= 10
+# The sign-off run's top parasitics, one file a corner. Set empty to extract in each session instead.
+ANALYSIS_TOP_SPEF ?= $(BUILD)/signoff/pdcch_top/parasitics/%.spef
+ANALYSIS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+analysis_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) $(MEMORY_LIBS)
+slice_view = $(SLICE_DIR)/views/pdcch_slice_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical)).lib
+
+.PRECIOUS: $(ANALYSIS_DIR)/slice_%.txt
+
+# $(call analysis_session,SCRIPT,DB,CORNER,SDC,SPEF,OUT,EXTRA)
+analysis_session = @test -f $(2) || { echo "analysis: no $(2)" ; exit 1 ; } ; mkdir -p $(ANALYSIS_DIR) ; \
+	rm -f $(6) ; echo "analysis: $(notdir $(basename $(6))), log in $(basename $(6)).log" ; \
+	ANALYSIS_THREADS=$(ANALYSIS_THREADS) ANALYSIS_DB=$(2) ANALYSIS_CORNER=$(3) ANALYSIS_SDC="$(4)" \
+	ANALYSIS_SPEF="$(5)" ANALYSIS_OUT=$(6) $(7) FLOW_SCRIPTS=flow/scripts FLOW_HOME=$(FLOW_HOME) \
+	$(call pnr_script,flow/scripts/$(1)) > $(basename $(6)).log 2>&1 || \
+	{ rm -f $(6) ; tail -20 $(basename $(6)).log ; exit 1 ; }
+top_session = $(call analysis_session,$(1),$(ANALYSIS_TOP_DB),$(2),$(TOP_SDC),$(subst %,$(2),$(ANALYSIS_TOP_SPEF)),$(3),\
+	ANALYSIS_LIBS="$(call analysis_libs,$(2)) $(call slice_view,$(2))" $(4))
+
+# SLICE AT ONE CORNER
+# The slice's own tree and its round-trip stages, on wires extracted in the session.
+$(ANALYSIS_DIR)/slice_%.txt: FORCE
+	$(call analysis_session,analysis_slice.tcl,$(ANALYSIS_SLICE_DB),$*,$(ANALYSIS_SLICE_SDC),,$@,\
+	  ANALYSIS_LIBS="$(call analysis_libs,$*)")
+
+# H-TREE
+$(ANALYSIS_DIR)/htree_wires.txt: FORCE
+	@test -f $(ANALYSIS_TOP_DEF) || { echo "analysis: no $(ANALYSIS_TOP_DEF)" ; exit 1 ; }
+	@mkdir -p $(ANALYSIS_DIR)
+	@cd scripts && $(ANALYSIS_PYTHON) analysis_htree.py $(abspath $(ANALYSIS_TOP_DEF)) $(abspath $@) > /dev/null
+
+$(ANALYSIS_DIR)/clock_%.txt: $(ANALYSIS_DIR)/slice_%.txt FORCE
+	$(call top_session,analysis_clock.tcl,$*,$@,ANALYSIS_BLOCK_REPORT=$<)
+
+analysis-clock: $(ANALYSIS_DIR)/htree_wires.txt $(foreach corner,SS TT FF,$(ANALYSIS_DIR)/clock_$(corner).txt)
+	@grep -h "^wire_clock_\(root\|centre\|leg\)\|^pin_to_tap\|^tap_\|^levels_\|^slice_skew\|^ocv_gap" $^
+
+# HOLD ACROSS THE SLICE BOUNDARIES
+# The top with the slices' views at FF and SS, and the flat timing's boundary pins where that has run.
+FLAT_BOUNDARY_PINS = $(wildcard $(BUILD)/flat/boundary_pins_ff_func.txt $(BUILD)/flat/boundary_pins_ss_func.txt)
+
+$(ANALYSIS_DIR)/hold_%.txt: FORCE
+	$(call top_session,analysis_hold.tcl,$*,$@,ANALYSIS_HOLD_MARGIN=$(ANALYSIS_HOLD_MARGIN))
+
+$(ANALYSIS_DIR)/hold_flat.txt: FORCE
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(ANALYSIS_PYTHON) scripts/analysis_flat_hold.py $@ $(FLAT_BOUNDARY_PINS)
+
+analysis-hold: $(ANALYSIS_DIR)/hold_FF.txt $(ANALYSIS_DIR)/hold_SS.txt $(ANALYSIS_DIR)/hold_flat.txt
+	@grep -h "^hold_u_slice.*_ps \|^flat_" $^
+
+# CPE ROUND TRIP
+# Spine stages from the routed top at SS, slice stages from the slice's own timing at SS.
+$(ANALYSIS_DIR)/round_trip_top_SS.txt: FORCE
+	$(call top_session,analysis_round_trip.tcl,SS,$@)
+
+$(ANALYSIS_DIR)/round_trip.txt: $(ANALYSIS_DIR)/slice_SS.txt $(ANALYSIS_DIR)/round_trip_top_SS.txt
+	@grep -h "^stage_" $^ | sort -t_ -k3,3n -s > $@
+	@echo "register_stages $$(grep -c '^stage_cycle_[0-9]*_.*_registers [1-9]' $@)" >> $@
+	@echo "cycles $$(sed -n 's/^stage_cycle_\([0-9]*\)_.*_registers [1-9].*/\1/p' $@ | sort -n | tail -1)" >> $@
+
+analysis-round-trip: $(ANALYSIS_DIR)/round_trip.txt
+	@cat $<
+
+# SLICE PLACEMENT DENSITY
+ANALYSIS_LEFS = $(PICTURE_LEFS) $(SLICE_DIR)/views/pdcch_slice.lef
+ANALYSIS_BIN ?= 5
+
+analysis-density:
+	@test -f $(ANALYSIS_SLICE_DEF) || { echo "analysis: no $(ANALYSIS_SLICE_DEF)" ; exit 1 ; }
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(ANALYSIS_PYTHON) scripts/analysis_density.py --bin $(ANALYSIS_BIN) --halo-x 0.5 --halo-y 0.54 \
+	  --out $(ANALYSIS_DIR)/density_pdcch_slice $(ANALYSIS_SLICE_DEF) $(ANALYSIS_LEFS)
+	@cat $(ANALYSIS_DIR)/density_pdcch_slice.txt
+
+# PIN MAPS
+analysis-pins:
+	@mkdir -p $(ANALYSIS_DIR)
+	@$(ANALYSIS_PYTHON) scripts/analysis_pins.py $(ANALYSIS_SLICE_DEF) $(ANALYSIS_DIR)/pins_pdcch_slice.txt
+	@$(ANALYSIS_PYTHON) scripts/analysis_pins.py $(ANALYSIS_TOP_DEF) $(ANALYSIS_DIR)/pins_pdcch_top.txt
+	@cat $(ANALYSIS_DIR)/pins_pdcch_slice.txt $(ANALYSIS_DIR)/pins_pdcch_top.txt
+
+# FLOORPLAN PICTURES
+# The README's pictures are drawn from the final DEFs: outlines, memories, fences, cell density and the H-tree.
+floorplan-pictures:
+	@$(ANALYSIS_PYTHON) scripts/analysis_picture.py --out doc/images/pdcch_slice_floorplan.png \
+	  $(ANALYSIS_SLICE_DEF) $(ANALYSIS_LEFS)
+	@$(ANALYSIS_PYTHON) scripts/analysis_picture.py --out doc/images/pdcch_top_floorplan.png \
+	  --slice-def $(ANALYSIS_SLICE_DEF) $(ANALYSIS_TOP_DEF) $(ANALYSIS_LEFS)
+	@ls -l doc/images/pdcch_slice_floorplan.png doc/images/pdcch_top_floorplan.png
+
+analysis: analysis-clock analysis-hold analysis-round-trip analysis-density analysis-pins
