@@ -453,11 +453,13 @@ The static drop limit of 3% per rail is split between the levels, because
 their drops add. The slice gets 1.0%, from its M6 pins to any cell. The top gets
 2.0%, from the bumps to the slice pins and to the spine's cells.
 
-We estimate 80 mW per slice, of which 19 mW is in the memories (eight at 2.0 mW
-and two at 1.5 mW). With about 30 mW in the spine the block draws about 350 mW,
-or about 0.5 A at 0.7 V over 0.117 |mm2|. That is near 3 W/|mm2|.
-All of these are estimates until the workload run's activity is available for
-power analysis.
+The plan's estimate was 80 mW per slice. The slice's whole sign-off run, with
+the workload run's activity, gives 109.7 mW per slice, and the top's whole
+sign-off run gives 455.4 mW for the block, of which 16.5 mW is in the spine
+(both runs are in the run record Whole sign-off runs). The memories count at
+their estimated 2.0 mW (256x64) and 1.5 mW (64x64) on top of their Liberty
+power, so these figures are estimates too. The block draws about 0.65 A at
+0.7 V over 0.120 |mm2|, near 3.8 W/|mm2|.
 
 At this density the bump pitch is derived from the drop analysis. We run the
 top's static IR analysis with the M9 mesh fed from a regular array of VDD and
@@ -473,29 +475,43 @@ those of the synchronizers (``reset_sync`` and ``sync_2ff``). Shift runs at
 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high, and ``rst_n``
 and ``presetn`` held high.
 
-+------------+--------+----------+-----------------------------+-----------------------+
-| Level      | Chains | Clock    | Length (estimate)           | Top scan bits         |
-+============+========+==========+=============================+=======================+
-| Each slice | 8      | ``clk``  | about 2,000 flops           | 8s+7 to 8s of slice s |
-+------------+--------+----------+-----------------------------+-----------------------+
-| Spine      | 3      | ``clk``  | see below                   | within 35 to 32       |
-+------------+--------+----------+-----------------------------+-----------------------+
-| Spine      | 1      | ``pclk`` | the APB slave's flops       | within 35 to 32       |
-+------------+--------+----------+-----------------------------+-----------------------+
+The top has 36 chains. Each of the 32 slice chains leaves its slice at the
+slice's scan output and continues through a share of the spine's ``clk``
+flops near that slice before it reaches the top's scan output of the same
+index. The rest of the spine's ``clk`` flops form three chains of their own,
+and the ``pclk`` flops one.
 
-No flop count is planned for the spine. Its LLR FIFOs alone hold about 10,300
-flops (four FIFOs of 16 entries of 161 bits). Each spine core chain will
-therefore be longer than a slice's and will set the shift time.
++------------+--------------------------------------------+----------+----------------------+
+| Top chains | Contents                                   | Clock    | Length (placed top)  |
++============+============================================+==========+======================+
+| 8s to 8s+7 | chains 0 to 7 of slice s, then spine flops | ``clk``  | 1,979 or 1,980 flops |
++------------+--------------------------------------------+----------+----------------------+
+| 32 to 34   | spine flops                                | ``clk``  | 1,976 or 1,977 flops |
++------------+--------------------------------------------+----------+----------------------+
+| 35         | spine flops                                | ``pclk`` | 1,315 flops          |
++------------+--------------------------------------------+----------+----------------------+
+
+A slice chain holds 1,568 or 1,569 flops and the spine 19,081 ``clk`` flops,
+so the 35 ``clk`` chains average 1,979.5 flops. Each slice chain takes 411
+spine flops, and a full shift takes 1,980 cycles, 19.8 us at 100 MHz, where the
+spine's own chains took 6,361.
 
 The chains follow these rules:
 
 - A chain holds flops of one clock only.
-- A chain stays within its level. Slice chains start and end at the slice's
-  scan ports and are not joined to other chains in the top.
+- Slice chains start and end at the slice's scan ports. The top continues
+  each one in the spine and never joins two slice chains.
 - Inside a slice a chain runs under one tap and needs no lockup latch. Its
   shift paths are repaired for hold like functional paths.
-- In the spine a lockup latch, transparent while its clock is low, is placed
-  where a chain passes from the branch of one tap to the branch of another.
+- In the spine the flops of a chain follow each other by clock group: the
+  flops behind one clock gate, or the ungated flops of one tap.
+- A lockup latch (DLLx1, transparent while its clock is low) is placed
+  wherever a chain passes from one clock tree to another. The latch after a
+  slice's scan output is clocked from that slice's tap, and a latch between two
+  spine clock groups is clocked like the flop before it. It holds the bit for
+  half a shift period, so the link needs no hold buffers.
+- No chain ends on a synchronizer's first stage. Synchronizer flops are not
+  scanned.
 
 Clock gates take their test enable from ``scan_en``. They are open throughout
 shift and follow their functional enable in capture, where their enable logic

@@ -14,7 +14,7 @@ scan_exclude = $(shell sed -n 's/^export SCAN_EXCLUDE *= *//p' flow/$(1)/config.
 SCAN_SLICE_NETLIST = $(SCAN_DIR)/pdcch_slice_$(basename $(notdir $(SCAN_SLICE_DB))).v
 SCAN_TOP_NETLIST = $(SCAN_DIR)/pdcch_top_$(basename $(notdir $(SCAN_TOP_DB))).v
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-selftest check-chains check-chains-selftest
+.PHONY: scan-shift-slice scan-shift-top scan-shift-selftest scan-shift-top-selftest check-chains check-chains-selftest
 
 # NETLISTS
 $(SCAN_SLICE_NETLIST): $(SCAN_SLICE_DB) flow/scripts/write_netlist.tcl
@@ -33,6 +33,7 @@ define scan_shift
 	  --table $(4)/chains.txt > $(4)/trace.txt || { tail -5 $(4)/trace.txt ; exit 1 ; }
 	@SIMULATE='$(SIM_RUN)' LEVEL=$(1) NETLISTS='$(2)' TABLE=$(4)/chains.txt OUT=$(4) FLOW_HOME=$(FLOW_HOME) \
 	  THREADS=$(SCAN_THREADS) bash scripts/scan_shift.sh
+	@grep -h '^chains_shift_cycles_max' $(4)/shift.log
 endef
 
 scan-shift-slice: $(SCAN_SLICE_NETLIST)
@@ -41,23 +42,34 @@ scan-shift-slice: $(SCAN_SLICE_NETLIST)
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	$(call scan_shift,pdcch_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_DIR)/shift_top)
 
-# The middle flop of slice chain 3 takes the scan input of the flop before it, in a copy of the netlist. The
-# bench keeps the good netlist's table, so it must see that chain one cycle short and of the other polarity.
+# The middle flop of a chain's own part takes the scan input of the flop before it, in a copy of the level's
+# netlist. The bench keeps the good netlist's table, so it must see that chain one cycle short and of the other
+# polarity, and pass every other chain.
+# $(call shift_selftest,LEVEL,NETLIST,OTHER_NETLISTS,CHAINS,BROKEN_CHAIN,OUT)
+define shift_selftest
+	@mkdir -p $(6)
+	@python3 scripts/scan_chains.py $(addprefix --netlist ,$(2) $(3)) --top $(1) --chains $(4) \
+	  --table $(6)/chains.txt --break-chain $(5) --broken-netlist $(6)/$(1)_broken.v > $(6)/trace.txt
+	@grep -E '^(broken|bypassed)_' $(6)/trace.txt
+	@SIMULATE='$(SIM_RUN)' LEVEL=$(1) NETLISTS='$(6)/$(1)_broken.v $(3)' \
+	  TABLE=$(6)/chains.txt OUT=$(6) FLOW_HOME=$(FLOW_HOME) \
+	  THREADS=$(SCAN_THREADS) bash scripts/scan_shift.sh > $(6)/run.txt 2>&1 ; \
+	status=$$? ; grep -E '^(chain_$(5)_|chains_passed|scan_shift_fail)' $(6)/run.txt ; \
+	if [ $$status -eq 0 ] ; then echo "scan shift passed a broken chain" ; exit 1 ; fi ; \
+	grep -q '^chain_$(5)_pass 0$$' $(6)/run.txt && \
+	  grep -q '^chains_passed $(shell expr $(4) - 1)$$' $(6)/run.txt && \
+	  echo "scan shift failed the broken chain, as it must"
+endef
+
 SCAN_BROKEN_CHAIN = 3
 scan-shift-selftest: $(SCAN_SLICE_NETLIST)
-	@mkdir -p $(SCAN_DIR)/shift_selftest
-	@python3 scripts/scan_chains.py --netlist $< --top pdcch_slice --chains $(SCAN_SLICE_CHAINS) \
-	  --table $(SCAN_DIR)/shift_selftest/chains.txt --break-chain $(SCAN_BROKEN_CHAIN) \
-	  --broken-netlist $(SCAN_DIR)/shift_selftest/pdcch_slice_broken.v > $(SCAN_DIR)/shift_selftest/trace.txt
-	@grep -E '^(broken|bypassed)_' $(SCAN_DIR)/shift_selftest/trace.txt
-	@SIMULATE='$(SIM_RUN)' LEVEL=pdcch_slice NETLISTS=$(SCAN_DIR)/shift_selftest/pdcch_slice_broken.v \
-	  TABLE=$(SCAN_DIR)/shift_selftest/chains.txt OUT=$(SCAN_DIR)/shift_selftest FLOW_HOME=$(FLOW_HOME) \
-	  THREADS=$(SCAN_THREADS) bash scripts/scan_shift.sh > $(SCAN_DIR)/shift_selftest/run.txt 2>&1 ; \
-	status=$$? ; grep -E '^(chain_$(SCAN_BROKEN_CHAIN)_|chains_passed|scan_shift_fail)' $(SCAN_DIR)/shift_selftest/run.txt ; \
-	if [ $$status -eq 0 ] ; then echo "scan shift passed a broken chain" ; exit 1 ; fi ; \
-	grep -q '^chain_$(SCAN_BROKEN_CHAIN)_pass 0$$' $(SCAN_DIR)/shift_selftest/run.txt && \
-	  grep -q '^chains_passed $(shell expr $(SCAN_SLICE_CHAINS) - 1)$$' $(SCAN_DIR)/shift_selftest/run.txt && \
-	  echo "scan shift failed the broken chain, as it must"
+	$(call shift_selftest,pdcch_slice,$<,,$(SCAN_SLICE_CHAINS),$(SCAN_BROKEN_CHAIN),$(SCAN_DIR)/shift_selftest)
+
+# Top chain 12 runs through chain 4 of u_slice1, a lockup latch and its share of the spine's flops, and is cut in
+# that share.
+SCAN_TOP_BROKEN_CHAIN = 12
+scan-shift-top-selftest: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	$(call shift_selftest,pdcch_top,$(SCAN_TOP_NETLIST),$(SCAN_SLICE_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_TOP_BROKEN_CHAIN),$(SCAN_DIR)/shift_top_selftest)
 
 # CHAIN STRUCTURE
 # $(call check_chains,LEVEL,DATABASE,CHAINS,LOG,EXTRA)

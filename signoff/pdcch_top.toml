@@ -53,6 +53,11 @@ names = ["beam_data[19]", "beam_data[20]", "beam_data[21]", "beam_data[22]", "be
 reason = "bits 31:19 of the beam command are ignored, as the interface specification gives them"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, placed where a chain passes from one clock tree to another; each is transparent while its clock is low and lies only on the shift path"
+
+[[allow]]
 what = "constant_output"
 names = ["llr_tuser[14]", "llr_tuser[15]"]
 reason = "bits 15:14 of the LLR user field are zero, as the interface specification gives them"

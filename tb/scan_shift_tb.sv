@@ -153,6 +153,7 @@ module scan_shift_tb;
         end
         $display("chains %0d", CHAINS);
         $display("chains_passed %0d", passed);
+        $display("chains_shift_cycles_max %0d", longest);
         if (passed != CHAINS) begin
             $fatal(1, "scan_shift: %0d of %0d chains failed", CHAINS - passed, CHAINS);
         end

@@ -36,6 +36,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export SCAN_CHAINS = clk 3 32 pclk 1 35
+# Each slice chain (1,568 or 1,569 flops) is carried on through spine flops near its slice, so that it comes out as
+# long as the spine's own clk chains.
+export SCAN_BLOCK_CHAIN_FLOPS = 1569
 export SCAN_EXCLUDE = sync
 export SCAN_ORDER = clock_group
 

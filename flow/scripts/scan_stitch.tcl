@@ -1,6 +1,9 @@
 # SCAN STITCHING
 # Chains are cut from the placed scan flops of each clock: bands from north to south with equal counts,
 # then a serpentine through rows of each band. SCAN_CHAINS holds {clock port, chains, first port index} triples.
+# With SCAN_BLOCK_CHAIN_FLOPS (the flops on each chain of a hardened block) set, every block chain is carried on
+# from the block's scan output through a share of the flops of its clock near the block, so that all chains of a
+# clock come out about equally long.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set row_height [expr {5.0 * $units}]
@@ -118,8 +121,7 @@ proc serpentine {members row_height} {
 # CLOCK GROUPS
 # With SCAN_ORDER = clock_group, the flops that will share a leaf tree follow each other in the chain: those
 # behind one clock gate, and the ungated ones of each quadrant around the die's centre, which the top's H-tree
-# feeds from separate taps. A link between two trees needs hold buffers for their skew, so only the few links
-# between groups do.
+# feeds from separate taps. A lockup latch joins two groups.
 proc clock_group {flop centre_x centre_y} {
   set inst [lindex $flop 0]
   set net [[$inst findITerm CLK] getNet]
@@ -137,10 +139,144 @@ proc clock_group {flop centre_x centre_y} {
   return [list [expr {$y > $centre_y ? "north" : "south"}] [expr {$x < $centre_x ? "west" : "east"}] $name $y]
 }
 
+# LOCKUP LATCHES
+# Where a chain passes from one clock tree to another, a latch that is transparent while its clock is low takes the
+# clock of the element before it. It holds that element's bit for half a period, so the next flop can be clocked
+# later than the last one by up to that much without a hold miss.
+set ::lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if {$::lockup_master eq "NULL"} {
+  error "scan stitching: no lockup latch master"
+}
+set ::lockups 0
+
+proc lockup {name clock_net net location} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  incr ::lockups
+  return $output
+}
+
+# Links the flops of ORDER into chain INDEX from NET on and returns the net after the last one. PREVIOUS holds the
+# clock group, clock net and location of the element before the first flop, or is empty.
+set ::flop_groups [dict create]
+proc link {index net order previous} {
+  set latches 0
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set group [expr {[dict exists $::flop_groups $inst] ? [dict get $::flop_groups $inst] : ""}]
+    if {[llength $previous] && $group ne "" && $group ne [lindex $previous 0]} {
+      lassign $previous previous_group clock_net location
+      set net [lockup "scan_lockup_${index}_$latches" $clock_net $net $location]
+      incr latches
+    }
+    [$inst findITerm SI] connect $net
+    set net [output_net [ord::get_db_block] $inst]
+    set previous [list $group [[$inst findITerm CLK] getNet] [lrange $flop 1 2]]
+  }
+  return $net
+}
+
+# The scan output leaves its tie cell for a buffer after the chain's last flop. The flop's output can also drive
+# logic, and every switching port needs a buffer of its own.
+proc finish {index net} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL"} {
+    error "scan stitching: no port scan_out\[$index\]"
+  }
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    set driver [driver_of $old]
+    if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 &&
+        [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
+  }
+  set buffer [odb::dbInst_create $block $::buffer_master "scan_out_buffer_$index"]
+  lassign [port_location $port [$block getCoreArea] $::buffer_master] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+}
+set ::buffer_master $buffer_master
+
 set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location"}]
 set die [$block getDieArea]
 set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set rank [dict create north_west 0 south_west 1 south_east 2 north_east 3]
+
+# BLOCK CHAINS
+# Each scan output of a hardened block reaches one scan output of the top through port buffers. The buffers go,
+# and the block's output net is left to start the rest of the chain. Entries are {quadrant, block, block chain,
+# top chain, block output net} by clock port.
+set block_chains {}
+if {[info exists ::env(SCAN_BLOCK_CHAIN_FLOPS)]} {
+  if {$scan_order ne "clock_group"} {
+    error "scan stitching: block chains are carried on only with SCAN_ORDER = clock_group"
+  }
+  set hardened {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend hardened $inst
+    }
+  }
+  foreach inst $hardened {
+    set clock_pin [$inst findITerm clk]
+    set clock [clock_root [$clock_pin getNet]]
+    set box [$clock_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set quadrant [dict get $rank [expr {$y > $die_centre_y ? "north" : "south"}]_[expr {$x < $die_centre_x ? "west" : "east"}]]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> inner] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set start [$iterm getNet]
+      set net $start
+      set buffers {}
+      while {1} {
+        set loads {}
+        foreach candidate [$net getITerms] {
+          if {[$candidate isInputSignal]} {
+            lappend loads $candidate
+          }
+        }
+        if {[llength [$net getBTerms]] && ![llength $loads]} {
+          break
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] ||
+            ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          error "scan stitching: [$inst getName] scan_out\[$inner\] does not reach a scan output through buffers alone"
+        }
+        lappend buffers [[lindex $loads 0] getInst]
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      set port [lindex [$net getBTerms] 0]
+      if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} {
+        error "scan stitching: [$inst getName] scan_out\[$inner\] reaches port [$port getName]"
+      }
+      $port disconnect
+      foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+      dict lappend block_chains $clock [list $quadrant $inst $inner $index $start]
+    }
+  }
+}
 
 foreach {clock count first} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
@@ -153,26 +289,98 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
       lassign [clock_group $flop $die_centre_x $die_centre_y] half side name y
       dict lappend groups [list $half $side $name] $flop
       dict set group_y [list $half $side $name] $y
+      dict set ::flop_groups [lindex $flop 0] [list $half $side $name]
     }
-    # Quadrants in the order NW, SW, SE, NE, so that the chain's ends meet the ports at the north edge; within
-    # a quadrant, groups by their gate's height.
-    set rank [dict create north_west 0 south_west 1 south_east 2 north_east 3]
+    # Quadrants in the order NW, SW, SE, NE, so that a chain through several of them runs round the die's centre;
+    # within a quadrant, groups by their gate's height.
     set keys {}
     foreach key [dict keys $groups] {
       lassign $key half side name
       lappend keys [list [dict get $rank ${half}_$side] [dict get $group_y $key] $key]
     }
     set descending [dict create 0 1 1 1 2 0 3 0]
-    set members {}
+    set sequences [dict create 0 {} 1 {} 2 {} 3 {}]
     foreach quadrant {0 1 2 3} {
       set inside [lsearch -all -inline -index 0 $keys $quadrant]
       set inside [lsort -real -index 1 [expr {[dict get $descending $quadrant] ? "-decreasing" : "-increasing"}] $inside]
       foreach entry $inside {
-        lappend members {*}[serpentine [dict get $groups [lindex $entry 2]] $row_height]
+        dict lappend sequences $quadrant {*}[serpentine [dict get $groups [lindex $entry 2]] $row_height]
       }
     }
+    set members [concat {*}[dict values $sequences]]
     puts "scan stitching: $clock flops in [dict size $groups] clock groups"
   }
+
+  # CARRIED BLOCK CHAINS
+  # Each chain of a block gets an equal share of the flops near it, enough to bring every chain of the clock near
+  # the mean length. The shares come from the outer end of the block's quadrant, and a quadrant with too few flops
+  # makes up the rest from the other quadrant of the same half, next along the chain order. The flops nearer the
+  # die's centre are left to the top's own chains, which pass through the four quadrants in turn.
+  set carried [expr {[dict exists $block_chains $clock] ? [dict get $block_chains $clock] : {}}]
+  if {[llength $carried]} {
+    set block_flops $::env(SCAN_BLOCK_CHAIN_FLOPS)
+    set mean [expr {double([llength $members] + [llength $carried] * $block_flops) / ($count + [llength $carried])}]
+    set share [expr {max(0, round($mean - $block_flops))}]
+    set tails {}
+    set rests {}
+    foreach quadrant {0 1 2 3} {
+      set sequence [dict get $sequences $quadrant]
+      set wanted [expr {$share * [llength [lsearch -all -index 0 $carried $quadrant]]}]
+      set taken [expr {min([llength $sequence], $wanted)}]
+      set split [expr {$quadrant in {0 2} ? $taken : [llength $sequence] - $taken}]
+      set front [lrange $sequence 0 [expr {$split - 1}]]
+      set back [lrange $sequence $split end]
+      dict set tails $quadrant [expr {$quadrant in {0 2} ? $front : $back}]
+      dict set rests $quadrant [expr {$quadrant in {0 2} ? $back : $front}]
+      dict set missing $quadrant [expr {$wanted - $taken}]
+    }
+    set partner [dict create 0 3 3 0 1 2 2 1]
+    foreach quadrant {0 1 2 3} {
+      set other [dict get $partner $quadrant]
+      set rest [dict get $rests $other]
+      set lent [expr {min([dict get $missing $quadrant], [llength $rest])}]
+      if {$lent == 0} {
+        continue
+      }
+      # The lent flops are those of the other quadrant's rest that lie next to its own shares.
+      if {$other in {0 2}} {
+        dict lappend tails $quadrant {*}[lrange $rest 0 [expr {$lent - 1}]]
+        dict set rests $other [lrange $rest $lent end]
+      } else {
+        dict lappend tails $quadrant {*}[lrange $rest end-[expr {$lent - 1}] end]
+        dict set rests $other [lrange $rest 0 end-$lent]
+      }
+      puts "scan stitching: [lindex {NW SW SE NE} $quadrant] block chains take $lent flops from [lindex {NW SW SE NE} $other]"
+    }
+    set members [concat {*}[dict values $rests]]
+
+    foreach quadrant {0 1 2 3} {
+      set here [lsort -integer -index 3 [lsearch -all -inline -index 0 $carried $quadrant]]
+      set pool [dict get $tails $quadrant]
+      set total [llength $pool]
+      set part 0
+      foreach entry $here {
+        lassign $entry block_quadrant inst inner index net
+        set order [lrange $pool [expr {$part * $total / [llength $here]}] [expr {($part + 1) * $total / [llength $here] - 1}]]
+        incr part
+        set before $::lockups
+        # The latch after the block goes beside the block's scan output, inside the spine and near the block's
+        # tap, on the block's own clock net. The top's clock tree script keeps it on that tap.
+        if {[llength $order]} {
+          set box [[$inst findITerm "scan_out\[$inner\]"] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set x [expr {$x < $die_centre_x ? $x + 2 * $units : $x - 2 * $units - [$::lockup_master getWidth]}]
+          set location [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+          set net [lockup "scan_lockup_${index}_block" [[$inst findITerm clk] getNet] $net $location]
+        }
+        finish $index [link $index $net $order {}]
+        puts "scan chain $index on $clock: [$inst getName] chain $inner, then [llength $order] flops and\
+              [expr {$::lockups - $before}] lockup latches"
+      }
+    }
+    dict unset block_chains $clock
+  }
+
   set total [llength $members]
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
@@ -181,42 +389,16 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
     } else {
       set order [serpentine $band $row_height]
     }
-
     set index [expr {$first + $chain}]
-    set net [net_of_port $block "scan_in\[$index\]"]
-    foreach flop $order {
-      set inst [lindex $flop 0]
-      [$inst findITerm SI] connect $net
-      set net [output_net $block $inst]
-    }
-
-    # The scan output leaves its tie cell for a buffer after the chain's last flop. The flop's output can
-    # also drive logic, and every switching port needs a buffer of its own.
-    set port [$block findBTerm "scan_out\[$index\]"]
-    if {$port eq "NULL"} {
-      error "scan stitching: no port scan_out\[$index\]"
-    }
-    set old [$port getNet]
-    if {$old ne "NULL"} {
-      $port disconnect
-      set driver [driver_of $old]
-      if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 &&
-          [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $old
-      }
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    lassign [port_location $port $core $buffer_master] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-    [$buffer findITerm Y] connect $port_net
-    $port connect $port_net
-    puts "scan chain $index on $clock: [llength $order] flops"
+    set before $::lockups
+    finish $index [link $index [net_of_port $block "scan_in\[$index\]"] $order {}]
+    puts "scan chain $index on $clock: [llength $order] flops and [expr {$::lockups - $before}] lockup latches"
   }
 }
+if {[dict size $block_chains]} {
+  error "scan stitching: block chains on [dict keys $block_chains], which SCAN_CHAINS does not name"
+}
+puts "scan stitching: $::lockups lockup latches"
 
-# Supply pins of the new buffers
+# Supply pins of the new buffers and latches
 global_connect

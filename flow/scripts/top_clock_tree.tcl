@@ -95,13 +95,39 @@ if {[dict size $taps] != 4} {
   error "top clock tree: found [dict size $taps] slice quadrants, need 4"
 }
 
+# The cell that drives a net through buffers.
+proc latch_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # SINKS
-# Every pin on the clock port's net goes to the tap of its quadrant.
+# Every pin on the clock port's net goes to the tap of its quadrant. A lockup latch after a slice's scan output
+# keeps the slice's clock, so it goes on that slice's tap.
 set sinks {}
+set slice_latches {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     continue
+  }
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    set launch [latch_source [[$inst findITerm D] getNet]]
+    if {$launch ne "" && [[$launch getMaster] isBlock]} {
+      dict lappend slice_latches [$launch getName] $iterm
+      continue
+    }
   }
   lassign [centre_um [$inst getBBox]] x y
   set quadrant "[expr {$y > $centre_y ? "north" : "south"}]_[expr {$x < $trunk_x ? "west" : "east"}]"
@@ -141,6 +167,11 @@ dict for {quadrant tap} $taps {
   }
   set tap_net [clock_buffer clock_tap_${quadrant}_buffer $tree_master [dict get $legs $side] $y $tap_input]
   [$slice findITerm clk] connect $tap_net
+  if {[dict exists $slice_latches [$slice getName]]} {
+    foreach iterm [dict get $slice_latches [$slice getName]] {
+      $iterm connect $tap_net
+    }
+  }
   dict set tap_nets $quadrant $tap_net
   lappend tree_nets [$tap_net getName]
 }

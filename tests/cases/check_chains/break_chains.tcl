@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The scan flop that a net reaches first through buffers and inverters.
+# The scan flop that a net reaches first through buffers, inverters and lockup latches.
 proc next_flop {net} {
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -11,11 +11,15 @@ proc next_flop {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master] && $pin eq "SI"} {
         return $inst
       }
       if {[regexp {^(BUF|HB|INV)} $master] && [$iterm isInputSignal]} {
         lappend frontier [[$inst findITerm Y] getNet]
+      }
+      if {[regexp {^D[HL]L} $master] && $pin eq "D"} {
+        lappend frontier [[$inst findITerm Q] getNet]
       }
     }
   }
@@ -66,11 +70,13 @@ proc insert_before {flop inst} {
   [$flop findITerm SI] connect [output_net $inst]
 }
 
-# The flop's successor must sit on its output net itself.
+# The flop's successor, a flop or a lockup latch, must sit on its output net itself.
 proc bypass {flop} {
   set input [[$flop findITerm SI] getNet]
   foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    set pin [[$iterm getMTerm] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [regexp {^D[HL]L} $master])} {
       $iterm connect $input
       [$flop findITerm SI] disconnect
       return
