@@ -443,10 +443,10 @@ Power
 | Top   | M1, M2, M5,   | rails and straps of the spine's rows, as in the slice    |
 |       | M6            |                                                          |
 +-------+---------------+----------------------------------------------------------+
-| Top   | M7            | straps over the slices and the spine, clear of the       |
-|       |               | H-tree                                                   |
+| Top   | M7            | straps at 5.4 um over the slices and 10.8 um over the    |
+|       |               | spine and channels, clear of the H-tree                  |
 +-------+---------------+----------------------------------------------------------+
-| Top   | M8, M9        | meshes fed from the bump array                           |
+| Top   | M8, M9        | meshes at 5.4 um fed from the bump array                 |
 +-------+---------------+----------------------------------------------------------+
 
 The static drop limit of 3% per rail is split between the levels, because
@@ -464,8 +464,9 @@ power, so these figures are estimates too. The block draws about 0.65 A at
 At this density the bump pitch is derived from the drop analysis. We run the
 top's static IR analysis with the M9 mesh fed from a regular array of VDD and
 VSS bumps and the current of each slice and of the spine spread over their
-areas. The pitch is reduced until the worst drop in the top stays within 2.0%,
-and the pitch found is recorded in the run table.
+areas. At a 21.6 um bump pitch with 12 um pads, the M6-M7 vias, the M7 straps
+over the slices and the M8 and M9 meshes were made denser until the top's worst
+drop fell to 1.08% (run record Top static drop).
 
 Test
 ----

@@ -4,8 +4,8 @@ POWER_DIR = $(BUILD)/power
 
 # BUMPS
 # The top's bumps stand over its M9 strap pairs, power and ground alternating in rows and columns. Sign-off
-# feeds each rail at points along its own strap under each pad.
-BUMP_DEF ?= $(TOP_DIR)/place.def
+# feeds each rail at points along each of its own straps under a pad. The grid is complete at the floorplan.
+BUMP_DEF ?= $(TOP_DIR)/floorplan.def
 BUMP_PITCH ?= 21.6
 BUMP_PAD ?= 12
 BUMP_POINTS ?= 6

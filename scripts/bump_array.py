@@ -57,15 +57,16 @@ def every(centres, pitch):
 
 
 def pick(centres, step, low, high):
-    """Every n-th centre, starting where the chosen ones sit most evenly between low and high."""
+    """Every n-th centre, from the start that gives the most of them, and of those the one that sits most evenly
+    between low and high. Margins that differ by a rounding error count as even."""
     best = None
     for start in range(step):
         chosen = centres[start::step]
         if not chosen:
             continue
-        imbalance = abs((chosen[0] - low) - (high - chosen[-1]))
-        if best is None or imbalance < best[0]:
-            best = (imbalance, chosen)
+        imbalance = round(abs((chosen[0] - low) - (high - chosen[-1])), 3)
+        if best is None or (-len(chosen), imbalance) < best[0]:
+            best = ((-len(chosen), imbalance), chosen)
     return best[1]
 
 
