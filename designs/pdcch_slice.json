@@ -68,11 +68,11 @@
       "+case=burst_length",
       "+case=withheld",
       "+case=pressure",
-      "+case=reset_core",
-      "+case=reset_apb",
+      "+case=reset_core,reset_pulse",
+      "+case=reset_apb,apb_clear",
       "+case=commit",
       "+case=registers",
-      "+case=phase_limits"
+      "+case=phase_limits,doppler"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,14 +147,19 @@ What failed or went unchecked
   ``corr_taken`` is low, to catch a later cut in the loop latency.
 - Delayed configuration clear (R2-5). The clear matters only when the core
   captures the registers after ``presetn`` asserts, that is, within about
-  three ``clk`` cycles (2 ns) of the request's rise. The testbench changes
-  ``presetn`` on a falling ``pclk`` edge, at least 5 ns after that rise, so it
-  cannot reach the window. A test would need an APB reset placed one or two
-  ``clk`` cycles after the COMMIT write, with every slice idle, and a symbol
-  after it that tells the written configuration from reset values. A cheaper
-  check is an assertion in the ``pclk`` domain that the configuration
-  registers clear no earlier than three ``pclk`` edges after the request
-  falls.
+  three ``clk`` cycles (2 ns) of the request's rise. The request rises on a
+  ``pclk`` edge and the next one comes 10 ns later, so at the specified clocks
+  no port sequence tells a clear at the first ``pclk`` edge after ``presetn``
+  from one at the fourth. The apb_clear case reaches the window by slowing
+  ``clk`` to between 3.7 and 5.3 ns around four commits that repeat the
+  core's values, with ``presetn`` falling two ``clk`` cycles and a half after
+  the request rises. On a copy of commit 3d248b5 with the R2-5 edit above,
+  apb_clear stopped at the watchdog at op 28, where no LLR of the symbol after
+  the first reset came, and three of the four resets failed the same way when
+  run alone. The unchanged
+  design passes in Verilator and in the four-state simulator. The case does
+  not tell the fourth edge from the second or third, since the capture comes
+  within about 14 ns of the request's rise at these periods.
 - ``re_ready`` gate (R2-6). The spine's ``configured`` term is redundant. A
   slice raises its own ``re_ready`` only after it starts a symbol, and that
   needs a forwarded command, which the spine holds back until ``configured``
@@ -197,8 +202,7 @@ Since this record
   (failed in workload and durations when slice 1 was sent corrections with the
   tag plus one) and ``a_ready_after_commit`` in the spine (failed in every run
   when the beam input's ready no longer waited for the commit). The delayed
-  clear after an APB reset still has neither a test nor an assertion; it stays
-  open.
+  clear after an APB reset is now covered by the apb_clear case (R2-5 above).
 - Two assertions for rows of the first review were added with them and seen
   to fail the same way: ``a_release_in_time`` in the CPE combiner (DR-03)
   failed in withheld when the timeout never expired, and ``a_beam_state_age``

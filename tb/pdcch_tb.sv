@@ -32,6 +32,7 @@ module pdcch_tb;
   localparam logic [7:0] OP_COMMIT_NOWAIT = 8'h0E;
   localparam logic [7:0] OP_BEAM_NOWAIT = 8'h0F;
   localparam logic [7:0] OP_END = 8'h10;
+  localparam logic [7:0] OP_CLOCK = 8'h11;
 
   // REGISTERS
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -121,10 +122,12 @@ module pdcch_tb;
 
   // CLOCKS
   real period_ns;
+  real run_period_ns;                     // the run's own clk period, restored after a CLOCK op
 
   initial begin
-    period_ns = 0.678;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    run_period_ns = 0.678;
+    void'($value$plusargs("period_ns=%f", run_period_ns));
+    period_ns = run_period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -136,7 +139,10 @@ module pdcch_tb;
   end
 
   // CASE DATA
+  string        case_list;
+  string        case_names [$];
   string        case_name;
+  bit           case_done;
   logic [63:0]  ops_mem [OPS_DEPTH];
   logic [99:0]  re_mem [4*RE_DEPTH];
   logic [163:0] llr_mem [8*LLR_DEPTH];
@@ -158,7 +164,7 @@ module pdcch_tb;
   int          segments_to_skip;
 
   // CORE RESET TRACKING
-  bit          core_blocked;              // readies must stay low
+  bit          core_blocked;              // readies and llr_tvalid must stay low
   realtime     core_release_time;
   int          core_release_edges;
 
@@ -301,6 +307,23 @@ module pdcch_tb;
   endtask
 
   // LOADING
+  // A run may name several cases, separated by commas, which run one after the other from a power-on reset.
+  task automatic split_case_list();
+    int first;
+    if (!$value$plusargs("case=%s", case_list))
+      fail("no +case=NAME given");
+    first = 0;
+    for (int index = 0; index <= case_list.len(); index++) begin
+      if (index == case_list.len() || case_list[index] == ",") begin
+        if (index > first)
+          case_names.push_back(case_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    if (case_names.size() == 0)
+      fail($sformatf("+case=%s names no case", case_list));
+  endtask
+
   task automatic load_case();
     string folder;
     int           segment_ops;
@@ -309,8 +332,6 @@ module pdcch_tb;
     logic [99:0]  re_word;
     logic [163:0] llr_word;
 
-    if (!$value$plusargs("case=%s", case_name))
-      fail("no +case=NAME given");
     folder = {"tests/cases/", case_name, "/"};
     pressure = (case_name == "pressure");
     workload = (case_name == "workload");
@@ -387,6 +408,9 @@ module pdcch_tb;
     if (core_blocked && (re_ready != 4'b0000 || beam_ready))
       fail($sformatf("ready high %0d pclk edges after the core reset, before the automatic commit can have passed: re_ready %b beam_ready %b",
                      core_release_edges, re_ready, beam_ready));
+    if (core_blocked && llr_tvalid)
+      fail($sformatf("llr_tvalid high %0d pclk edges after the core reset, before any command can have been taken",
+                     core_release_edges));
   endtask
 
   task automatic sample_beam();
@@ -516,7 +540,7 @@ module pdcch_tb;
   task automatic sample_llr();
     logic [160:0] beat;
     beat = {llr_tlast, llr_tuser, llr_tkeep, llr_tdata};
-    if (!rst_n) begin
+    if (!rst_n || core_blocked) begin
       llr_pending = 1'b0;
       return;
     end
@@ -695,29 +719,52 @@ module pdcch_tb;
     beam_request_valid = 1'b1;
   endtask
 
-  // Readies are checked low from the assertion until the automatic commit
-  // has had two pclk edges to cross, which no design can beat.
-  task automatic core_reset(input int cycles);
-    int  lookahead;
-    bit  placeholder;
-
-    @(negedge clk);
+  task automatic assert_core_reset();
     rst_n = 1'b0;
     core_blocked = 1'b1;
     core_release_edges = 0;
     start_next_segment();
     segments_to_skip++;
+  endtask
+
+  // Readies and llr_tvalid are checked low from the assertion until the
+  // automatic commit has had two pclk edges to cross, which no design can beat.
+  task automatic core_reset(input int cycles);
+    int  lookahead;
+    bit  placeholder;
 
     // A command is held on beam_valid through the reset. It is the next
     // segment's first command when nothing else comes before it, and
     // otherwise a placeholder that is withdrawn before the release.
     lookahead = beam_after_reset(op_index);
     placeholder = (lookahead == 0);
+
+    // SHORTER THAN A PERIOD
+    // The pulse starts at a falling edge and ends a quarter period later, so no rising edge sees rst_n low. Its
+    // command goes up a cycle ahead, so that it reaches beam_valid as the reset asserts.
+    if (cycles == 0) begin
+      @(negedge clk);
+      if (!placeholder) begin
+        beam_request_data = ops_mem[lookahead][31:0];
+        beam_request_valid = 1'b1;
+        beam_presented_op = lookahead;
+      end
+      @(negedge clk);
+      assert_core_reset();
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+      poll_commit(1, 1'b1, 1'b0);
+      return;
+    end
+
+    @(negedge clk);
+    assert_core_reset();
     beam_request_data = placeholder ? 32'h0 : ops_mem[lookahead][31:0];
     beam_request_valid = 1'b1;
     beam_presented_op = lookahead;
 
-    repeat (cycles > 1 ? cycles - 1 : 0) @(negedge clk);
+    repeat (cycles - 1) @(negedge clk);
     if (placeholder)
       beam_request_valid = 1'b0;
     @(negedge clk);
@@ -797,10 +844,8 @@ module pdcch_tb;
                (burst_cycle_last - burst_cycle_third + (burst_starts - 3) / 2) / (burst_starts - 3));
       $display("FIGURE lanes %0d", pdcch_pkg::LANES);
     end
-    finished = 1'b1;
     $display("case %s: %0d clk cycles", case_name, cycle);
-    $display("BENCH PASS");
-    $finish;
+    case_done = 1'b1;
   endtask
 
   task automatic run_op();
@@ -875,20 +920,22 @@ module pdcch_tb;
         else
           start_next_segment();
       end
+      OP_CLOCK: begin
+        @(negedge clk);
+        period_ns = (data == 0) ? run_period_ns : real'(data) / 1000.0;
+      end
       OP_END: finish_case();
       default: fail($sformatf("op %0d: unknown opcode %h", op_index, opcode));
     endcase
   endtask
 
   // MAIN SEQUENCE
-  initial begin
-    finished = 1'b0;
-    cycle = 0;
-    pclk_cycle = 0;
+  task automatic clear_case_state();
+    period_ns = run_period_ns;
     op_index = 0;
     ops_progress = 0;
     ops_progress_seen = 0;
-    last_progress_cycle = 0;
+    last_progress_cycle = cycle;
     segment_index = 0;
     segments_to_skip = 0;
     core_blocked = 1'b1;
@@ -905,9 +952,9 @@ module pdcch_tb;
     segment_beats = 0;
     llr_pending = 1'b0;
     llr_pending_beat = '0;
-    llr_last_cycle = 0;
+    llr_last_cycle = cycle;
     apb_idle_time = -1.0;
-    apb_release_edges = 0;
+    case_done = 1'b0;
     tready_hold = 0;
     pressure_hold = 0;
     tready_next = 1'b1;
@@ -954,16 +1001,17 @@ module pdcch_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+  endtask
 
-    load_case();
-
-    // POWER-ON RESET
-    // The design's assertions wait for the power-on reset, because a random start leaves each unit's state
-    // undefined until the reset pipeline has reached it.
+  // The design's assertions wait for the power-on reset, because a random start leaves each unit's state
+  // undefined until the reset pipeline has reached it.
+  task automatic power_on_reset();
     $assertoff;
     #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
+    core_blocked = 1'b1;
+    core_release_edges = 0;
     repeat (4) @(negedge clk);
     beam_request_data = 32'h0;
     beam_request_valid = 1'b1;
@@ -977,13 +1025,31 @@ module pdcch_tb;
     rst_n = 1'b1;
     core_release_time = $realtime;
     poll_commit(1, 1'b1, 1'b0);
+  endtask
 
-    for (op_index = 1; op_index <= op_count && !finished; op_index++) begin
-      run_op();
-      ops_progress++;
+  initial begin
+    finished = 1'b0;
+    cycle = 0;
+    pclk_cycle = 0;
+    apb_release_edges = 0;
+    split_case_list();
+
+    foreach (case_names[index]) begin
+      case_name = case_names[index];
+      clear_case_state();
+      load_case();
+      power_on_reset();
+      for (op_index = 1; op_index <= op_count && !finished && !case_done; op_index++) begin
+        run_op();
+        ops_progress++;
+      end
+      if (!case_done)
+        fail("ops.hex ends without END");
     end
-    if (!finished)
-      fail("ops.hex ends without END");
+
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

@@ -1,0 +1,206 @@
+Slice mutant survivors
+======================
+
+The slice's whole sign-off run (run record *Whole sign-off runs*) caught 26 of
+30 mutants drawn over all modules and 17 of 20 drawn in control logic, and
+left seven survivors. We took each one in turn. One now has a test that kills
+it, five change no port of ``pdcch_top`` under the interface specification of
+that commit, and one is still open. One of the five may show as timing after
+the change to the core reset synchronizers.
+
+What was run
+------------
+
+We reran the mutant check alone, first on the tree at commit 3d248b5 to get
+the survivors and their descriptions, then on a copy of that commit with the
+new testbench, generator and cases. The RTL is the same at c421201::
+
+    signoff run signoff/pdcch_slice.toml --only mutants -j 3 --out build/bench_work/slice_mut
+    signoff run signoff/pdcch_slice.toml --only mutants -j 3 --out build/bench_work/slice_mut_after
+
+In the copy, the design files' run lists carry the two pairs that the
+testbench notes give (``+case=reset_apb,apb_clear`` and
+``+case=phase_limits,doppler``), so it still has twelve runs. reset_pulse is
+left out, because it fails on the RTL of 3d248b5 until the change to the core
+reset synchronizers lands. The draw was the same in both runs.
+
++------------------------+--------------------+--------------------+---------------------+
+| Figure                 | Whole run          | Rerun, tree        | Rerun, new cases    |
++========================+====================+====================+=====================+
+| Caught, all modules    | 26 of 30 (86.7%)   | 26 of 30 (86.7%)   | 27 of 30 (90.0%)    |
++------------------------+--------------------+--------------------+---------------------+
+| Caught, control logic  | 17 of 20 (85.0%)   | 17 of 20 (85.0%)   | 17 of 20 (85.0%)    |
++------------------------+--------------------+--------------------+---------------------+
+| Survivors              | 7                  | 7                  | 6                   |
++------------------------+--------------------+--------------------+---------------------+
+| Check time             | -                  | 694 s              | 628 s               |
++------------------------+--------------------+--------------------+---------------------+
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 26 34 10
+
+   * - No.
+     - Mutant
+     - What it changes
+     - Test, or why it is equivalent
+     - Result
+   * - 9
+     - ``pdcch_slice``: ``reset_combiner_n`` stuck at 1
+     - The combiner is never reset, so its six-stage pipeline keeps what it
+       held when the reset came
+     - Equivalent at the top's ports for resets of at least 8 cycles. After
+       the reset change a pulse shorter than a period can leave one beat in
+       the last stage (below)
+     - survives
+   * - 12
+     - ``slice_chest_smoother``: ``end_3`` stuck at 1
+     - ``noise_done`` is high in every cycle, so the control no longer waits
+       for the noise sum and reloads ``noise_q`` in every cycle
+     - Equivalent. The noise sum is final 29 cycles before the last LLR
+       beat of every pass and holds until the next symbol starts (below)
+     - survives
+   * - 17
+     - ``slice_tracker``: in the Doppler accumulator's prefix adder, the
+       group propagate of bits 19:16 stuck at 0 where it meets the carry of
+       bits 15:0
+     - A carry out of bits 15:0 no longer reaches bit 20, so a beam's
+       Doppler sum loses 2^20 each time it crosses a multiple of 2^20
+     - doppler: two full-band carriers of slice 0 on beam 0 with fast
+       fading, whose Doppler sum passes 2^20 in a pilot pass
+     - caught (``read of 0x204: expected 00030006, received 00020006``)
+   * - 21
+     - ``slice_chest_cpe``: in the adder that joins the product parts of
+       ``term_i``, the group propagate of bits 9:8 inverted
+     - A carry out of bits 7:0 is dropped or made up past bit 9, which
+       moves the CPE term of some REs by one LSB
+     - None yet, and not shown equivalent (below)
+     - survives
+   * - 90
+     - ``slice_ctrl``: condition of the ``staged_shift`` write inverted
+     - ``staged_shift`` takes ``cfg_wdata[4:0]`` in every cycle except that
+       of the shift write
+     - Equivalent in the top, not at the slice's own ports. The spine
+       changes ``cfg_wdata`` only with a write, and every broadcast ends with
+       the shift word (below)
+     - survives
+   * - 96
+     - ``slice_reader``: reset held off ``slot_count``
+     - ``slot_count`` keeps its value through a reset, also an unused value
+       from a random start
+     - Equivalent. ``slot_count`` is read only while ``hold_valid`` is high,
+       and every take that sets ``hold_valid`` also clears it (below)
+     - survives
+   * - 97
+     - ``slice_chest_smoother``: reset value of ``end_3`` stuck at 1
+     - ``noise_done`` pulses in the second cycle after a reset
+     - Equivalent. The control is idle then, ``noise_q`` takes the cleared
+       noise sum, and the next symbol start clears ``noise_seen`` (below)
+     - survives
+
+The Doppler sum
+---------------
+
+The tracker sums ``|h - h1|`` over I and Q for every pilot of a beam in a pilot
+pass and reports it shifted down by 6 and saturated to 16 bits. In every older
+case the sum of a beam stayed below 2^20 (541,359 at most, in workload, where
+each beam serves one carrier), so bit 20 was never reached by a carry. The
+doppler case puts both carriers of slice 0 on beam 0 and lets the tap gains
+drift by 0.3 per slot instead of 0.03, and the sum reaches 1,273,937. We first
+tried the mutant in the reference model, as the sum taken modulo 2^20, and
+four occasions were the fewest with which a register read changed. In the
+rerun the mutant failed doppler at the read of ``BEAM_0``'s second word, whose
+class was 2 instead of 3. The case passes on the design in Verilator and in
+the four-state simulator.
+
+Mutants that change no port of the top
+--------------------------------------
+
+The sign-off proof judges a mutant at the slice's own ports from a start of
+zeros, and gave up on these within its time. We argued each one on the
+reachable states and backed the argument with simulation checks in copies of
+the RTL that were never committed: assertions for mutants 12, 90, 96 and 97 in
+a copy of 3d248b5, run through every case, and printed counts for mutants 9
+and 12 in a copy of the reset change's RTL as it stood in the tree, run through
+reset_pulse, reset_core and five other cases. Each of the four assertions
+failed in reset_core and registers in a further copy in which its condition
+was broken on purpose. The copies are under ``build/bench_work/shadow``,
+``shadow2`` and ``shadow_bad``.
+
+- Mutant 9. The combiner's pipeline runs from ``ch_valid`` through six
+  registers to ``llr_valid``, ``llr_sent`` and ``llr_done``, and holds nothing
+  else across a REG, because ``index`` comes from the subcarrier and every
+  pair register is written before it is shown. Once the chest is in reset,
+  ``ch_valid`` is low from the next cycle on. We printed the number of cycles
+  without ``ch_valid`` when ``reset_combiner_n`` rose. After the 20-cycle
+  reset of reset_core the count was 25, so the 8 cycles that the interface
+  specification of 3d248b5 asks for empty the pipeline without its own reset.
+  On the reset change's RTL every pulse holds the combiner's reset for 6 to 8
+  cycles. The count was 6 after the one-cycle pulses but 5 after the pulses
+  shorter than a period in a full pass, so the last stage can still hold a
+  beat as the reset ends. The spine drops that beat, because its own reset
+  lasts a cycle longer, and a copy of the changed RTL with the mutant passed
+  reset_pulse. The reader, which leaves reset in the same cycle as the
+  combiner, can however count the stale ``llr_sent`` as a spent credit. That
+  delays later beats and changes ``re_ready`` timing without changing any
+  beat, and the bench does not judge that timing. The mutant is therefore
+  equivalent at the top's ports for the resets that 3d248b5 allows, probably
+  not after the reset change, and not for the slice alone.
+- Mutant 12. ``noise_done`` and ``llr_done`` both follow the pass end through
+  fixed pipelines, and the noise path is the shorter one. ``noise_done`` came
+  29 cycles before ``llr_done`` in every symbol of the seven cases that printed
+  it, and LLR holds can only delay ``llr_done``. Assertions that the control
+  never sees the last LLR beat before ``noise_done`` and that ``noise`` equals
+  ``noise_q`` throughout the status words held in every case. The control
+  therefore leaves ``S_FULL`` in the same cycle and sends the same words.
+- Mutant 90. The spine's repeaters hold ``cfg_addr`` and ``cfg_wdata`` between
+  writes, and each broadcast writes addresses 0 to 8 in order, ending with the
+  shift. The mutated ``staged_shift`` takes the shift word from the cycle after
+  its write, and a symbol start with the apply bit comes only after the
+  broadcast has ended. An assertion that compared a copy of the mutated
+  register with ``staged_shift`` at every start with the apply bit held in
+  every run. A slice bench that changes ``cfg_wdata`` without ``cfg_wr`` would
+  kill the mutant, but no such bench exists.
+- Mutant 96. ``hold_valid`` is cleared by the reset and set only by a take,
+  which also clears ``slot_count``, and ``slot_count`` advances only while
+  ``hold_valid`` is high. A copy of the register without reset, started at 3,
+  matched ``slot_count`` whenever ``hold_valid`` was high, in every run. The
+  derotator takes ``rd_data`` and ``rd_slot`` also when ``rd_valid`` is low,
+  but it carries the valid flag along, and every unit takes a transfer only
+  with its valid high (microarchitecture note, section Lanes and slots).
+- Mutant 97. The extra ``noise_done`` comes in the second cycle after the
+  control leaves reset, when it is in ``S_IDLE`` with no pending command, and
+  the noise sum is still cleared. ``noise_q`` keeps its cleared value, and the
+  ``noise_seen`` that it sets is cleared by the next symbol start before the
+  control can reach ``S_FULL``. The assertion that no start and no nonzero
+  noise come in the first three cycles after reset held in every run.
+
+The CPE term
+------------
+
+Mutant 21 sits in the last adder of ``join_parts`` for ``term_i``, which adds
+the carry-save words of the top, middle and bottom products. Its second
+operand is zero in bits 6:0, so a carry leaves bit 7 only when bit 7 of both
+operands is set, and the mutant then moves the sum by 2^10. ``term_i`` keeps
+bits 28:13, so at most one LSB of some terms changes, and the CPE sum of a
+carrier adds hundreds of terms of several hundred LSB. We estimate that the
+phase moves by well under one LSB of the 16-bit correction, and no LLR or
+register of any case changed. We found no
+argument that it never reaches a port, and no case that shows it. A test would
+need few, small pilot terms (a single-group carrier at low amplitude) with
+many carries out of bit 7, and a check of the correction itself, which only
+the LLRs show.
+
+What failed or went unchecked
+-----------------------------
+
+- Mutants 9, 12, 90, 96 and 97 stay survivors in the sign-off figure, since
+  only the command's own proof replaces a mutant. Mutants 9 and 90 are
+  equivalent only in the top and would need a bench of the slice alone.
+- Mutant 21 is open.
+- The figures of the last column rest on the proposed run lists. The mutant
+  check was not run with reset_pulse, and not on the reset change's RTL.
+- The simulation assertions ran in Verilator only.
