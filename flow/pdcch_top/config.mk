@@ -56,10 +56,7 @@ export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export TOP_CLOCK_LEG_OFFSET = 1.0
 export TOP_CLOCK_TAP_STAGES = 1
 export TOP_CLOCK_CHAIN_DELAY = 60
-# The trim sees the leaf trees with estimated wires; routed, the spine's groups came out 30 ps later than that
-# (468 ps mean at SS against a target of 436 ps, with the slices' registers at 438 ps), so the target is set
-# 30 ps under the slices' own insertion of about 220 ps.
-export TOP_CLOCK_SLICE_INSERTION = 190
+export TOP_CLOCK_SLICE_INSERTION = 220
 export TOP_CLOCK_TRIM_TOLERANCE = 8
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

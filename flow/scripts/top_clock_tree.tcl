@@ -167,13 +167,27 @@ dict for {quadrant tap} $taps {
   }
   set tap_net [clock_buffer clock_tap_${quadrant}_buffer $tree_master [dict get $legs $side] $y $tap_input]
   [$slice findITerm clk] connect $tap_net
-  if {[dict exists $slice_latches [$slice getName]]} {
-    foreach iterm [dict get $slice_latches [$slice getName]] {
-      $iterm connect $tap_net
-    }
-  }
   dict set tap_nets $quadrant $tap_net
   lappend tree_nets [$tap_net getName]
+}
+
+# SLICE LOCKUP LATCHES
+# The latches after a slice's scan outputs take the slice's tap through one buffer beside it, which leaves the
+# tap's load to the slice alone: hung on the tap net, they spread the taps from 9.5 to 15.2 ps.
+set latch_nets {}
+dict for {quadrant tap} $taps {
+  lassign $tap slice y
+  if {![dict exists $slice_latches [$slice getName]]} {
+    continue
+  }
+  set side [lindex [split $quadrant _] 1]
+  set inward [expr {$side eq "west" ? 1.0 : -1.0}]
+  set latch_net [clock_buffer clock_latches_${quadrant}_buffer $delay_master \
+                   [expr {[dict get $legs $side] + $inward * 1.5}] [expr {$y - 1.0}] [dict get $tap_nets $quadrant]]
+  foreach iterm [dict get $slice_latches [$slice getName]] {
+    $iterm connect $latch_net
+  }
+  lappend latch_nets $latch_net
 }
 
 # SPINE CLOCK GATES
@@ -248,7 +262,7 @@ foreach net [concat $leaf_nets [list $pclk_net]] {
     }
   }
 }
-lappend leaf_nets $pclk_net
+lappend leaf_nets $pclk_net {*}$latch_nets
 
 # DOUBLE WIDTH AND SPACING
 create_ndr -name clock_tree_double -width *2 -spacing *2
