@@ -105,6 +105,23 @@ pass until two LLR credits are free (which happens only when ``llr_tready`` hold
 the output), and, with fewer than four lanes, for ``4/LANES - 1`` cycles after
 every beat.
 
+LLR output
+----------
+
+The LLR output follows AXI4-Stream. ``llr_tvalid`` never depends on
+``llr_tready``, and while ``llr_tvalid`` is high and ``llr_tready`` low every
+output keeps its value. With ``llr_tready`` held high the output carries up to
+one beat a cycle, three times the peak rate of the four slices at two lanes, so
+no slice waits for credits. Every output is driven by a register through at
+most a 2:1 multiplexer whose select is a register. ``llr_tready`` reaches 18
+one-bit flops and no clock gate.
+
+While ``llr_tready`` is low the spine takes up to 8 beats of each slice and
+two more in its output registers. A slice then holds ``re<n>_ready`` low at sc 0
+of its next owned RB of the full pass. ``llr_tvalid`` is low while ``rst_n`` is
+low, and ``llr_tdata``, ``llr_tkeep``, ``llr_tlast`` and ``llr_tuser`` are zero
+from the fifth ``clk`` edge after ``rst_n`` falls until the first beat.
+
 Ordering rules where requests meet
 ----------------------------------
 
@@ -135,11 +152,12 @@ Resets
 ------
 
 The core registers reset synchronously behind the reset synchronizers and a
-pipeline, so each reset must be held while its clock runs: ``rst_n`` low for at
-least 8 ``clk`` cycles and ``presetn`` low for at least 2 ``pclk`` cycles. A
-shorter ``rst_n`` pulse can leave ``beam_ready`` high for a cycle before the
-automatic commit, because the port's own synchronizer releases before the reset
-has reached the spine's configuration flag.
+pipeline. Any low pulse on ``rst_n`` resets the core as a long one does, even a
+pulse shorter than a ``clk`` cycle. Each core synchronizer holds its output low
+for at least five ``clk`` edges after ``rst_n`` falls, and the reset then runs
+through the pipeline while every ready output stays low. The clock need not run
+while ``rst_n`` is low, and the five edges follow once it runs. ``presetn`` must
+be held low for at least 2 ``pclk`` cycles.
 
 ``rst_n`` alone clears every core register of the spine and the slices: history
 counts, beam state, loop filters, shadow configuration, FIFOs and status. The
@@ -238,7 +256,7 @@ spine adds the slice number.
 +------------------+-----+------+------------------------------------------------------------------+
 | llr_user         | out | 16   | as llr_tuser, with carrier bits 2:1 zero                         |
 +------------------+-----+------+------------------------------------------------------------------+
-| llr_credit       | in  | 1    | one FIFO entry freed in the spine (16 credits after reset)       |
+| llr_credit       | in  | 1    | one FIFO entry freed in the spine (8 credits after reset)        |
 +------------------+-----+------+------------------------------------------------------------------+
 | sym_valid        | in  | 1    | symbol command, one-cycle pulse                                  |
 +------------------+-----+------+------------------------------------------------------------------+

@@ -82,6 +82,12 @@ credits are free, and takes them.
 | llr_sent              | in  | from the combiner: a beat left on llr_valid               |
 +-----------------------+-----+-----------------------------------------------------------+
 
+The reader holds each beat for ``SLOTS`` cycles and counts the slots in the
+two-bit ``slot_count``, which ``rd_slot`` shows. ``rd_data`` takes the ports of
+slot ``slot_count mod SLOTS``, so the values that the count never reaches at two
+lanes (2 and 3) still select a defined port. An assertion in the reader
+(``a_slot_range``) fails if the count ever reaches ``SLOTS``.
+
 ``slice_derot`` computes the phase, sine and cosine and the complex product per
 lane (``dr_valid``, ``dr_slot``, ``dr_ctx``, ``dr_data[LANES-1:0]`` of 26 bits,
 I in 12:0 and Q in 25:13).
@@ -117,8 +123,132 @@ Spine units
 the APB slave, the four-phase commit and status crossings, the core shadow copy
 and the configuration broadcast. ``spine_cpe`` collects sums, applies the
 timeout and returns the correction. ``spine_loops`` adds the reports and runs the
-loop filters. ``spine_llr`` holds one 16-entry FIFO per slice with credit return
-and merges the four streams round-robin by beat.
+loop filters. ``spine_llr`` holds one FIFO per slice with credit return,
+merges the four streams round-robin by beat and drives the AXI4-Stream output.
+
+LLR merge
+---------
+
+Each slice sends LLR beats only against credits. The reader takes two credits
+at sc 0 of every owned RB of the full pass, one for each beat of the REG, and
+the spine returns a credit whenever a beat leaves that slice's FIFO. A FIFO
+therefore never holds more beats than its slice has credits, and its depth is
+the credit count after reset (``LLR_CREDITS`` in ``pdcch_pkg``).
+
+The round-robin grant is registered and formed a cycle ahead from the next
+FIFO occupancy. Each FIFO's read pointer is one-hot, so the granted beat is an
+AND-OR of registered selects. It moves into an output pair of two registers,
+which are written and read in turn. A beat moves whenever the pair has a free
+entry at the start of the cycle, so the FIFO pops and the clock gates of the
+pair never depend on ``llr_tready``.
+
+``llr_tready`` reaches 18 one-bit flops and nothing else: ``beat_valid``,
+``pair_full`` and sixteen copies of the read select. Each output port is one of
+the two entries behind a 2:1 multiplexer, and each copy of the select drives
+the multiplexers of about ten ports, so no buffer tree sits between the select
+and the pins. With three copies, synthesis estimated the select-to-port paths
+125 to 134 ps late and gave up on the clock for the whole top. The keep field is
+stored as 16 bits in each entry for the same reason. ``llr_tvalid`` is
+``beat_valid`` gated by the port's own reset synchronizer.
+
+With ``llr_tready`` held high the pair holds one beat and passes one a cycle.
+When ``llr_tready`` falls, the second entry takes the beat that was already on
+its way, and after the stall the pair sends on without a gap.
+
+FIFO depth
+~~~~~~~~~~
+
+The depth must keep the reader from ever waiting for credits while
+``llr_tready`` is high, which is what full throughput asks. Three figures set
+it:
+
+- ``P``, the shortest time between two reservations of one slice. An owned RB
+  is twelve beats and the reader takes one beat every ``SLOTS`` cycles, so
+  ``P = 12 x SLOTS``.
+- ``L``, the credit loop, from the reservation to the cycle that the REG's
+  second credit reaches the reader. A reservation made ``k`` periods earlier
+  still holds its two credits when ``k x P <= L``.
+- two credits for the reservation itself.
+
+The depth is therefore ``2 x (floor(L / P) + 1)``. The loop has three parts:
+
+- The slice. The reader takes sc 11 of the RB ``11 x SLOTS`` cycles after the
+  reservation when the beats come without gaps (a gap delays the next
+  reservation by as much). The datapath from the reader to the REG's second
+  beat on ``llr_valid`` never stalls. The testbench's workload run gives 45, 56
+  and 78 cycles of datapath at four, two and one lanes, so 56, 78 and 122 in
+  all.
+- The spine, 6 cycles without contention: the input register beside the
+  slice, the push register, the FIFO entry, the credit register, the credit
+  repeater beside the slice and the slice's port register.
+- The round-robin wait. At worst all four slices finish a REG together. Their
+  eight beats leave one a cycle, and the last second beat, which arrived
+  ``SLOTS`` cycles after the first beats, leaves 7 cycles after them, so it
+  waits ``7 - SLOTS`` cycles. The previous REG's beats have left long before,
+  because ``P`` is at least 12 cycles.
+
++-------+--------+-------+-------+------+-----+------------------+-------+----------------------+
+| LANES | P      | Slice | Spine | Wait | L   | Reservations     | Depth | Largest L in the     |
+|       |        |       |       |      |     | held, floor(L/P) |       | testbench            |
++=======+========+=======+=======+======+=====+==================+=======+======================+
+| 4     | 12     | 56    | 6     | 6    | 68  | 5                | 12    | 65                   |
++-------+--------+-------+-------+------+-----+------------------+-------+----------------------+
+| 2     | 24     | 78    | 6     | 5    | 89  | 3                | 8     | 87                   |
++-------+--------+-------+-------+------+-----+------------------+-------+----------------------+
+| 1     | 48     | 122   | 6     | 3    | 131 | 2                | 6     | 131                  |
++-------+--------+-------+-------+------+-----+------------------+-------+----------------------+
+
+At the built two lanes the depth is 8, where it was 16. The loop of 89 cycles
+leaves 7 cycles before a fourth reservation would be held, which is the
+latency that the slice's datapath can still gain without a deeper FIFO. The
+four FIFOs hold 4 x 8 x 141 = 4,512 flops instead of 9,024, and the spine
+synthesizes to 45,325 cells and 16,103 flops instead of 51,995 and 20,418.
+
+Nothing else needs depth. The four slices together produce at most eight beats
+in ``P`` cycles, a third of the output's one beat a cycle at two lanes and two
+thirds at four. While ``llr_tready`` is low the output pair and the FIFOs fill
+up to the credits, and each reader then holds ``re_ready`` low at sc 0 of its
+next owned RB. That stall needs only the two credits of one REG.
+
+Core reset
+----------
+
+``rst_n`` is asserted asynchronously into four ``reset_sync`` instances on
+``clk``: the core synchronizer (``u_core_reset_sync``) and one beside each group
+of ready ports (``re<n>_ready``, ``beam_ready``, ``llr_tvalid``). Each has
+``CORE_RESET_STAGES = 5`` stages, all cleared at once, so its output stays low
+for at least five ``clk`` edges after any assertion of ``rst_n``, however short.
+The core synchronizer feeds a pipeline of plain registers, and every reset in
+the core is synchronous behind it. The slices get the reset one stage earlier
+than the spine's units, so they leave reset first.
+
+The table gives the cycles in which each reset is low after a pulse that
+clears the synchronizers in cycle 0 and is gone before the next edge. A longer
+pulse stretches every row by the same number of cycles.
+
++-----------------------------------------------+-----------------+------------------------+
+| Signal                                        | Low in cycles   | Flops reset at edges   |
++===============================================+=================+========================+
+| synchronizer outputs, ready gates             | 0 to 4          |                        |
++-----------------------------------------------+-----------------+------------------------+
+| ``reset_pipe_n[0]``, ``reset_pipe_n[2]``      | 1 to 5, 3 to 7  |                        |
++-----------------------------------------------+-----------------+------------------------+
+| slice ``rst_n`` pin                           | 1 to 6          |                        |
++-----------------------------------------------+-----------------+------------------------+
+| slice unit resets                             | 2 to 7          | 3 to 8                 |
++-----------------------------------------------+-----------------+------------------------+
+| spine unit resets (``reset_beam_n`` and the   | 4 to 8          | 5 to 9                 |
+| others)                                       |                 |                        |
++-----------------------------------------------+-----------------+------------------------+
+
+The ready gates open in cycle 5, after edge 5 has cleared every ready register
+behind them (``ready_q`` of the beam input, ``re_ready_q`` of each RE skid
+buffer and ``beat_valid`` of the LLR output). Those registers stay low until
+the automatic commit has reached the spine and the slices, as after a long
+reset. With two stages the gates opened in cycle 2, and a pulse of one or two
+cycles let ``beam_ready`` rise before the beam input had been reset. The
+synchronizers are not scanned, and ``test_mode`` passes ``rst_n`` straight
+through them.
 
 Round-trip cycle budget
 -----------------------

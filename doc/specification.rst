@@ -564,8 +564,8 @@ the derotator, the eight-beam tracking accumulators and the spine's LLR FIFOs.
 
 We set ``LANES = 2``, which comes nearest 290,000. At two lanes a symbol takes
 4,047 cycles, 2,024 when normalized to four lanes, within the limit of 2,100.
-The spine was synthesized once at four lanes; its logic does not depend on
-``LANES``. All counts include the memories and clock gates and come from
+The spine was synthesized once at four lanes; only the depth of its LLR FIFOs
+depends on ``LANES``. All counts include the memories and clock gates and come from
 synthesis before scan insertion.
 
 Timing work since then pipelined the slice further and removed the tracking
@@ -599,4 +599,55 @@ starts), and the spine's RE input clock gates open without ``re_valid``
 (setup of the routed top). The slice outline is frozen with it: 134.784 um
 wide and 175.230 um high (23,618.2 |um2|), the outline that the slice's cell
 and macro area gives at 66% utilization, 1.3:1. The slice routes at 68.0%
-(run record *Whole sign-off runs*). Later changes to the RTL are ECOs.
+(run record *Whole sign-off runs*). A later change to the RTL is made only for
+a report, a review finding or a failing test, and is followed by the bench, the
+four-state runs, mutants, coverage and an equivalence proof of the new
+netlist.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change below names the report or review that asked for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Asked for by
+   * - The LLR output is a pair of registers written and read in turn
+       (``spine_llr``). Every LLR output leaves a register through a 2:1
+       multiplexer on a registered select, and ``llr_tready`` reaches 18
+       one-bit flops and no clock gate.
+     - Setup at SS of the routed top: -32.1 ps from the LLR FIFOs' read
+       multiplexers into ``llr_tdata`` and -25.6 ps from ``llr_tready`` into
+       the clock-gate enable of the LLR beat register.
+     - Run record *Top through routing*, section Open: "the LLR output
+       register an enable that does not come from ``llr_tready``".
+   * - Each spine LLR FIFO and the slice's credits after reset are cut from 16
+       to 8 at two lanes (``LLR_CREDITS``, 12 at four lanes and 6 at one), as
+       section FIFO depth of the microarchitecture note derives. The slice
+       changes with the spine through ``pdcch_pkg``.
+     - Global route of the routed top overflows by 71 gcells in the LLR merge
+       region, whose FIFOs held about 9,200 flops.
+     - Design review DR-13 (no overflow), and run record *Top through
+       routing*, section Open: "Overflow-free global route (DR-13): 153
+       tracks remain in the LLR region".
+   * - Every ``clk``-domain reset synchronizer has five stages, so any
+       ``rst_n`` pulse resets the core as a long one does.
+     - A short ``rst_n`` pulse could raise ``beam_ready`` before the
+       automatic commit, because the port's synchronizer released before the
+       reset reached the beam input register. Pulses of one and two cycles did
+       so in simulation of the frozen RTL.
+     - Interface specification, section Resets, which demanded ``rst_n`` low
+       for at least 8 ``clk`` cycles (the demand is dropped), and the
+       testbench case reset_pulse, which fails on the frozen RTL with
+       "ready high 0 pclk edges after the core reset".
+   * - The reader takes the ports of slot ``slot_count mod SLOTS``, and an
+       assertion holds ``slot_count`` below ``SLOTS`` (``slice_reader``).
+     - With two lanes the unused ``slot_count`` values 2 and 3 indexed past
+       ``hold_data``, the RTL gave x there, and the slice's equivalence proof
+       let those bits take any value.
+     - The tool notes, section Equivalence, which set the slice's unknown
+       reference bits to don't care for this index.

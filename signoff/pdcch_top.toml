@@ -70,7 +70,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_spine.u_core_reset_sync.stage", "u_spine.u_re_port_reset_sync.stage", "u_spine.u_beam.u_input.u_port_reset_sync.stage", "u_spine.u_llr.u_port_reset_sync.stage"]
 modes = ["func"]
-reason = "the core reset asserts the four clk-domain reset synchronizers' clear pins and is released through their two stages"
+reason = "the core reset asserts the four clk-domain reset synchronizers' clear pins and is released through their five stages"
 
 [[crossing]]
 scheme = "reset"

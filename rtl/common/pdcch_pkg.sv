@@ -19,8 +19,13 @@ package pdcch_pkg;
   localparam int CPE_W = 24;                // CPE partial sum I or Q
   localparam int PHASE_W = 16;
 
-  // FIFO DEPTH FOR LLR CREDITS
-  localparam int LLR_CREDITS = 16;
+  // LLR CREDITS
+  // Entries of each spine LLR FIFO, which the slice holds as credits after reset. The credit loop
+  // is longer in cycles at fewer lanes but spans fewer REGs, so the depth follows LANES.
+  localparam int LLR_CREDITS = (LANES == 4) ? 12 : (LANES == 2) ? 8 : 6;
+
+  // CORE RESET
+  localparam int CORE_RESET_STAGES = 5;     // one more than the spine's reset pipeline
 
   // CONFIGURATION
   typedef struct packed {

@@ -554,11 +554,13 @@ module slice_reader
     assign rd_slot  = slot_count;
     assign rd_ctx   = hold_ctx;
 
+    // The slot is read modulo SLOTS, so that the unused values of slot_count select a defined port.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         if (SLOTS == 1) begin : g_direct
             assign rd_data[lane] = hold_data[24 * lane +: 24];
         end else begin : g_slot
-            assign rd_data[lane] = hold_data[24 * (int'(slot_count) * LANES + lane) +: 24];
+            localparam int SLOT_BITS = $clog2(SLOTS);
+            assign rd_data[lane] = hold_data[24 * (int'(slot_count[SLOT_BITS-1:0]) * LANES + lane) +: 24];
         end
     end
 
@@ -576,6 +578,10 @@ module slice_reader
     a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         push |-> skid_count != 2'(SKID_DEPTH) || pop)
         else $error("RE skid buffer overflow");
+
+    a_slot_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        int'(slot_count) < SLOTS)
+        else $error("slot count past the last slot");
 
     a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credit_count <= CREDITS_RESET)

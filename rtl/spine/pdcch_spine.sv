@@ -90,6 +90,8 @@ module pdcch_spine
     // leave reset at stage 3. The spine's own logic leaves at stage 4, from one copy per unit. The slice
     // registers also take the synchronizer output directly, so that they assert one edge after it and are
     // never unknown after that edge while the pipeline fills.
+    // Every clk-domain synchronizer holds its output low for CORE_RESET_STAGES edges after any assertion,
+    // so a pulse of any width reaches the end of this pipeline before a port's ready gate opens again.
     logic       core_reset_n;
     logic [2:0] reset_pipe_n;
     logic       reset_beam_n;
@@ -102,7 +104,9 @@ module pdcch_spine
     logic       reset_llr_output_n;
     logic       reset_check_n;
 
-    reset_sync u_core_reset_sync (
+    reset_sync #(
+        .STAGES (CORE_RESET_STAGES)
+    ) u_core_reset_sync (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
@@ -128,7 +132,9 @@ module pdcch_spine
     // theirs inside their units, by their pins.
     logic re_port_reset_n;
 
-    reset_sync u_re_port_reset_sync (
+    reset_sync #(
+        .STAGES (CORE_RESET_STAGES)
+    ) u_re_port_reset_sync (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),

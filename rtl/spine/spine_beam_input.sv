@@ -27,7 +27,9 @@ module spine_beam_input (
     // The ready has its own synchronizer here by the port, so that it falls as reset asserts.
     logic port_reset_n;
 
-    reset_sync u_port_reset_sync (
+    reset_sync #(
+        .STAGES (pdcch_pkg::CORE_RESET_STAGES)
+    ) u_port_reset_sync (
         .clk       (clk),
         .rst_in_n  (port_rst_n),
         .test_mode (test_mode),

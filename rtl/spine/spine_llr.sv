@@ -31,7 +31,9 @@ module spine_llr
     logic beat_valid;
     logic tready;
 
-    reset_sync u_port_reset_sync (
+    reset_sync #(
+        .STAGES (CORE_RESET_STAGES)
+    ) u_port_reset_sync (
         .clk       (clk),
         .rst_in_n  (port_rst_n),
         .test_mode (test_mode),
@@ -46,7 +48,7 @@ module spine_llr
     // The slice leaves carrier bits 2:1 and bits 15:14 of the user field at
     // zero, so the FIFOs keep only bit 0 and bits 13:3. Keep follows from the
     // half bit (0xFFFF on the first beat of a REG, 0x0003 on the second) and
-    // is not stored, which saves 960 flops.
+    // is not stored in the FIFOs.
     typedef struct packed {
         logic [10:0]  user_high;             // coreset, reg, half
         logic         user_carrier;          // carrier within the slice
@@ -57,11 +59,8 @@ module spine_llr
     // SLICE FIFOS
     beat_t [SLICES-1:0] head;
     logic  [SLICES-1:0] not_empty;
-    logic  [SLICES-1:0] not_empty_ready;
-    logic  [SLICES-1:0] not_empty_held;
+    logic  [SLICES-1:0] not_empty_next;
     logic  [SLICES-1:0] pop;
-    logic  [SLICES-1:0] pop_when_ready;
-    logic  [SLICES-1:0] pop_when_held;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_fifo
         beat_t beat_in;
@@ -94,18 +93,15 @@ module spine_llr
             .WIDTH ($bits(beat_t)),
             .DEPTH (LLR_CREDITS)
         ) u_fifo (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .scan_en    (scan_en),
-            .push       (push_valid_q),
-            .push_entry (push_beat_q),
-            .pop_ready  (pop_when_ready[s]),
-            .pop_held   (pop_when_held[s]),
-            .ready      (tready),
-            .head       (head[s]),
-            .not_empty  (not_empty[s]),
-            .not_empty_ready (not_empty_ready[s]),
-            .not_empty_held  (not_empty_held[s])
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .scan_en        (scan_en),
+            .push           (push_valid_q),
+            .push_entry     (push_beat_q),
+            .pop            (pop[s]),
+            .head           (head[s]),
+            .not_empty      (not_empty[s]),
+            .not_empty_next (not_empty_next[s])
         );
     end
 
@@ -114,11 +110,10 @@ module spine_llr
     // read select of the 141-bit beat starts from a register.
     logic [1:0] last_grant;
     logic [1:0] grant;
-    logic       load;
-    logic [1:0] last_grant_ready;
-    logic [1:0] last_grant_held;
     logic [1:0] grant_next;
     logic [3:0] grant_select;                // one-hot copy of grant for the beat select
+    logic       load;
+    logic       pair_full;
 
     // nearest non-empty slice after the previous grant
     function automatic logic [1:0] round_robin(input logic [SLICES-1:0] occupied, input logic [1:0] previous);
@@ -132,22 +127,16 @@ module spine_llr
         return chosen;
     endfunction
 
-    // The output register takes a new beat whenever it is empty or being
-    // taken. Both outcomes are formed ahead of tready, which arrives late from
-    // the port and only selects between them.
+    // A beat moves to the output pair whenever the pair has a free entry at the start of the cycle. This
+    // decision and the grant never see tready, so the FIFO pops and the entry loads start from registers.
+    assign load = |not_empty && !pair_full;
+
     always_comb begin
-        pop_when_ready = '0;
-        pop_when_ready[grant] = |not_empty;
-        pop_when_held = beat_valid ? 4'd0 : pop_when_ready;
+        pop = '0;
+        pop[grant] = load;
     end
 
-    assign pop = tready ? pop_when_ready : pop_when_held;
-    assign load = tready ? |pop_when_ready : |pop_when_held;
-
-    assign last_grant_ready = |pop_when_ready ? grant : last_grant;
-    assign last_grant_held = |pop_when_held ? grant : last_grant;
-    assign grant_next = tready ? round_robin(not_empty_ready, last_grant_ready)
-                               : round_robin(not_empty_held, last_grant_held);
+    assign grant_next = round_robin(not_empty_next, load ? grant : last_grant);
 
     // BEAT SELECT
     beat_t granted;
@@ -159,52 +148,111 @@ module spine_llr
         end
     end
 
-    // OUTPUT REGISTER
-    // The beat registers load through a clock gate, so that the late tready
-    // reaches only the gate enable and a few control flops, and the FIFO read
-    // mux drives the data inputs directly.
-    logic        beat_clk;
-    logic [13:0] user_low;
+    // OUTPUT PAIR
+    // Two entries are written and read in turn. Their clock gates open on load and the write pointer only,
+    // so tready reaches just the valid flags and the read selects, and each port is a register behind a
+    // 2:1 mux. Entry 0 and the read selects clear in reset, which keeps every output low.
+    typedef struct packed {
+        logic [13:0]  user;
+        logic         last;
+        logic [15:0]  keep;
+        logic [127:0] data;
+    } output_beat_t;
 
-    clock_gate u_beat_gate (
-        .clk         (clk),
-        .enable      (load || !output_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-    );
+    // The read select is kept in sixteen copies, each for about ten outputs, so that no buffer tree sits
+    // between the select and the pins. Every output bit has its own entry bits for the same reason.
+    localparam int OUTPUT_WIDTH = $bits(output_beat_t);
+    localparam int SELECT_COPIES = 16;
 
-    always_ff @(posedge beat_clk) begin
-        if (!output_rst_n) begin
-            llr_tdata <= '0;
-            llr_tkeep <= '0;
-            llr_tlast <= 1'b0;
-            user_low  <= '0;
-        end else begin
-            llr_tdata <= granted.data;
-            llr_tkeep <= granted.user_high[10] ? 16'h0003 : 16'hffff;
-            llr_tlast <= granted.last;
-            user_low  <= {granted.user_high, grant, granted.user_carrier};
+    output_beat_t [1:0]       pair;
+    output_beat_t             pair_in;
+    logic                     write_select;
+    logic [SELECT_COPIES-1:0] read_select;
+    logic                     take;
+
+    assign pair_in = '{
+        user:      {granted.user_high, grant, granted.user_carrier},
+        last:      granted.last,
+        keep:      granted.user_high[10] ? 16'h0003 : 16'hffff,
+        data:      granted.data
+    };
+
+    for (genvar e = 0; e < 2; e++) begin : g_pair
+        logic         pair_clk;
+        output_beat_t entry;
+
+        clock_gate u_pair_gate (
+            .clk         (clk),
+            .enable      ((load && write_select == 1'(e)) || (e == 0 && !output_rst_n)),
+            .test_enable (scan_en),
+            .gated_clk   (pair_clk)
+        );
+
+        if (e == 0) begin : g_reset
+            always_ff @(posedge pair_clk) begin
+                if (!output_rst_n) begin
+                    entry <= '0;
+                end else begin
+                    entry <= pair_in;
+                end
+            end
+        end else begin : g_plain
+            always_ff @(posedge pair_clk) begin
+                entry <= pair_in;
+            end
         end
+
+        assign pair[e] = entry;
     end
 
-    assign llr_tuser = {2'b00, user_low};
+    output_beat_t shown;
+
+    for (genvar b = 0; b < OUTPUT_WIDTH; b++) begin : g_shown
+        assign shown[b] = read_select[b * SELECT_COPIES / OUTPUT_WIDTH] ? pair[1][b] : pair[0][b];
+    end
+
+    assign llr_tdata = shown.data;
+    assign llr_tkeep = shown.keep;
+    assign llr_tlast = shown.last;
+    assign llr_tuser = {2'b00, shown.user};
+
+    // PAIR CONTROL
+    // beat_valid marks one entry or two, pair_full marks two.
+    assign take = beat_valid && tready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_grant   <= 2'd3;
             grant        <= 2'd3;
             grant_select <= 4'b1000;
-            beat_valid <= 1'b0;
-            credit     <= '0;
+            credit       <= '0;
+            write_select <= 1'b0;
         end else begin
-            credit <= pop;
-            grant  <= grant_next;
+            credit       <= pop;
+            grant        <= grant_next;
             grant_select <= 4'd1 << grant_next;
             if (load) begin
-                last_grant <= grant;
+                last_grant   <= grant;
+                write_select <= !write_select;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid  <= 1'b0;
+            pair_full   <= 1'b0;
+            read_select <= '0;
+        end else begin
+            if (load && !take) begin
                 beat_valid <= 1'b1;
-            end else if (tready) begin
-                beat_valid <= 1'b0;
+                pair_full  <= beat_valid;
+            end else if (take && !load) begin
+                beat_valid <= pair_full;
+                pair_full  <= 1'b0;
+            end
+            if (take) begin
+                read_select <= ~read_select;
             end
         end
     end
@@ -212,6 +260,9 @@ module spine_llr
     // ASSERTIONS
     a_grant_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant == round_robin(not_empty, last_grant))
         else $error("spine_llr: registered grant differs from the round-robin choice");
+
+    a_pair_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load && beat_valid |-> write_select != read_select[0])
+        else $error("spine_llr: a beat was written over the entry on the port");
 
     for (genvar s = 0; s < SLICES; s++) begin : g_check
         a_keep_by_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

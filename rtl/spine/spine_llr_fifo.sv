@@ -1,7 +1,7 @@
 // Flip-flop FIFO for one slice's LLR beats, written only against returned credits.
 module spine_llr_fifo #(
-    parameter int WIDTH = 157,
-    parameter int DEPTH = 16
+    parameter int WIDTH = 141,
+    parameter int DEPTH = 8
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -10,59 +10,50 @@ module spine_llr_fifo #(
     input  logic             push,
     input  logic [WIDTH-1:0] push_entry,
 
-    // The pop comes as two outcomes and the late port ready that selects between them.
-    input  logic             pop_ready,
-    input  logic             pop_held,
-    input  logic             ready,
+    input  logic             pop,
     output logic [WIDTH-1:0] head,
     output logic             not_empty,
-    output logic             not_empty_ready,   // not_empty of the next cycle, for either outcome of ready
-    output logic             not_empty_held
+    output logic             not_empty_next      // not_empty of the next cycle, for the grant ahead
 );
 
-    localparam int POINTER_WIDTH = $clog2(DEPTH);
+    localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+    localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
     // POINTERS
-    // Both next states are formed ahead of the ready, which only selects between them.
+    // The read pointer is one-hot, so that each of its flops selects one entry for the head directly.
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [POINTER_WIDTH-1:0] read_pointer;
-    logic [POINTER_WIDTH:0]   count;
+    logic [DEPTH-1:0]         read_select;
+    logic [COUNT_WIDTH-1:0]   count;
+    logic [COUNT_WIDTH-1:0]   count_next;
     logic                     write;
-    logic                     pop;
-    logic [POINTER_WIDTH-1:0] read_pointer_ready;
-    logic [POINTER_WIDTH-1:0] read_pointer_held;
-    logic [POINTER_WIDTH:0]   count_ready;
-    logic [POINTER_WIDTH:0]   count_held;
+    logic                     not_empty_q;  // the merge's grant starts from it, so it is a register of its own
 
-    assign write = push && count != (POINTER_WIDTH+1)'(DEPTH);
-    assign pop = ready ? pop_ready : pop_held;
+    function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
+        return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+    endfunction
 
-    assign read_pointer_ready = read_pointer + POINTER_WIDTH'(pop_ready);
-    assign read_pointer_held = read_pointer + POINTER_WIDTH'(pop_held);
-    assign count_ready = count + (POINTER_WIDTH+1)'(write) - (POINTER_WIDTH+1)'(pop_ready);
-    assign count_held = count + (POINTER_WIDTH+1)'(write) - (POINTER_WIDTH+1)'(pop_held);
-
-    // The merge's grant starts from not_empty, so it is kept as a register of its own.
-    logic not_empty_q;
+    assign write = push && count != COUNT_WIDTH'(DEPTH);
+    assign count_next = count + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
+    // Written without the count's adder, because the merge's grant for the next cycle starts from it.
+    assign not_empty_next = write || (count > COUNT_WIDTH'(1)) || (not_empty_q && !pop);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= '0;
-            read_pointer  <= '0;
+            read_select   <= DEPTH'(1);
             count         <= '0;
             not_empty_q   <= 1'b0;
         end else begin
             if (write) begin
-                write_pointer <= write_pointer + 1'b1;
+                write_pointer <= advance(write_pointer);
             end
-            read_pointer <= ready ? read_pointer_ready : read_pointer_held;
-            count <= ready ? count_ready : count_held;
-            not_empty_q <= ready ? not_empty_ready : not_empty_held;
+            if (pop) begin
+                read_select <= (read_select << 1) | (read_select >> (DEPTH - 1));
+            end
+            count <= count_next;
+            not_empty_q <= not_empty_next;
         end
     end
-
-    assign not_empty_ready = count_ready != '0;
-    assign not_empty_held = count_held != '0;
 
     assign not_empty = not_empty_q;
 
@@ -87,11 +78,19 @@ module spine_llr_fifo #(
         assign storage[e] = entry;
     end
 
-    assign head = storage[read_pointer];
+    always_comb begin
+        head = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+            head = head | (read_select[e] ? storage[e] : '0);
+        end
+    end
 
     // ASSERTIONS
-    a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != (POINTER_WIDTH+1)'(DEPTH))
+    a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != COUNT_WIDTH'(DEPTH))
         else $error("spine_llr_fifo: beat sent without a credit");
+
+    a_one_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(read_select))
+        else $error("spine_llr_fifo: read pointer is not one-hot");
 
     a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> not_empty)
         else $error("spine_llr_fifo: pop from an empty FIFO");
