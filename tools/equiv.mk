@@ -28,9 +28,7 @@ equiv_boxes_pdcch_slice = $(MEMORY_BOXES)
 equiv_macro_libs_pdcch_slice = $(MEMORY_LIBS)
 equiv_keep_pdcch_slice = $(SLICE_KEEP_MODULES)
 equiv_clocks_pdcch_slice = clk
-# The reader's slot count is two bits wide but counts two slots, so its unused values index past the end of
-# hold_data, and the RTL gives x there. Synthesis may choose any value for it.
-equiv_golden_x_pdcch_slice = dont_care
+equiv_golden_x_pdcch_slice = free
 
 equiv_db_pdcch_top = $(EQUIV_TOP_DB)
 equiv_netlist_pdcch_top = $(EQUIV_TOP_NETLIST)
