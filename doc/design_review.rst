@@ -133,8 +133,9 @@ their plusargs.
      - serious
      - Accumulators at the slice edge, a carry-save sum over carriers,
        normalization to 12 bits with an octant fold, and nine iterations at
-       one per cycle. The round trip takes 18 cycles, with the normalization
-       and the fold in separate stages.
+       one per cycle. The round trip takes 19 cycles, with the normalization
+       and the fold in separate stages and the four slices' terms added in
+       two stages.
      - Synthesis of ``spine_cpe`` at SS with the slack of each stage. RTL
        assertions on the slice and spine parts of the round trip.
    * - DR-12

@@ -262,28 +262,34 @@ Round-trip cycle budget
 +-------+-----------+------------------------------------------------------------+
 | 2     | spine     | registers at spine_cpe, each slice's two carriers added    |
 +-------+-----------+------------------------------------------------------------+
-| 3     | spine     | total per panel and its negation                           |
+| 3     | spine     | sums of slices 0 and 1 and of slices 2 and 3, per panel,   |
+|       |           | and their negations                                        |
 +-------+-----------+------------------------------------------------------------+
-| 4     | spine     | magnitude, leading one and normalizing shift               |
+| 4     | spine     | total per panel and its negation                           |
 +-------+-----------+------------------------------------------------------------+
-| 5     | spine     | octant fold                                                |
+| 5     | spine     | magnitude, leading one and normalizing shift               |
 +-------+-----------+------------------------------------------------------------+
-| 6-14  | spine     | nine CORDIC iterations                                     |
+| 6     | spine     | octant fold                                                |
 +-------+-----------+------------------------------------------------------------+
-| 15    | spine     | repeater register beside each slice                        |
+| 7-15  | spine     | nine CORDIC iterations                                     |
 +-------+-----------+------------------------------------------------------------+
-| 16    | slice     | correction port register                                   |
+| 16    | spine     | repeater register beside each slice                        |
 +-------+-----------+------------------------------------------------------------+
-| 17    | slice     | distribution register                                      |
+| 17    | slice     | correction port register                                   |
 +-------+-----------+------------------------------------------------------------+
-| 18    | slice     | phase register in each lane of slice_derot                 |
+| 18    | slice     | distribution register                                      |
++-------+-----------+------------------------------------------------------------+
+| 19    | slice     | phase register in each lane of slice_derot                 |
 +-------+-----------+------------------------------------------------------------+
 
 The plan's 17 cycles became 18 when placement showed that the normalization
-and the fold do not fit one stage at SS, which leaves two cycles of margin.
+and the fold do not fit one stage at SS, and 19 when the routed top missed
+setup by 40 ps at SS on the four-term total, whose launching and capturing
+clock groups in the spine came out 43 ps apart. That leaves one cycle of
+margin.
 
 Assertions in the RTL hold each part: in the slice, at most one cycle from the
 accumulators' final value to ``cpe_sum_valid`` and at most three from
 ``cpe_corr_valid`` to the lanes' phase registers; in the spine, at most fifteen
-(fourteen are used) from the arrival of the last needed sum at its input register to
+(all fifteen are used) from the arrival of the last needed sum at its input register to
 ``cpe_corr_valid`` at the slices.

@@ -143,30 +143,46 @@ module spine_cpe (
         end
     end
 
-    // PANEL TOTALS, CYCLE 3
+    // PANEL TOTALS, CYCLES 3 AND 4
+    // The four slices' terms are added in pairs in cycle 3 and the pairs in
+    // cycle 4, since one four-term add missed setup at SS on the routed top.
     // The negated total is formed beside the total rather than after it, and
     // the choice between them waits for the next cycle, to keep the magnitude
-    // out of the carry chain of cycle 3.
+    // out of the carry chain.
+    logic        half_clk;
+    logic        half_valid_q;
+    logic [1:0]  half_tag_q;
     logic        total_clk;
     logic        total_valid_q;
     logic [1:0]  total_tag_q;
     logic [13:4] stage_valid;
     logic [1:0]  stage_tag [4:13];
 
-    clock_gate u_total_gate (
+    clock_gate u_half_gate (
         .clk         (clk),
         .enable      (release_valid),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+    );
+
+    clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (half_valid_q),
         .test_enable (scan_en),
         .gated_clk   (total_clk)
     );
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            half_valid_q  <= 1'b0;
+            half_tag_q    <= 2'd0;
             total_valid_q <= 1'b0;
             total_tag_q   <= 2'd0;
         end else begin
-            total_valid_q <= release_valid;
-            total_tag_q   <= release_tag;
+            half_valid_q  <= release_valid;
+            half_tag_q    <= release_tag;
+            total_valid_q <= half_valid_q;
+            total_tag_q   <= half_tag_q;
         end
     end
 
@@ -179,10 +195,10 @@ module spine_cpe (
     for (genvar p = 0; p < PANELS; p++) begin : g_total
         logic signed [26:0] term_i [SLICES];
         logic signed [26:0] term_q [SLICES];
-        logic signed [26:0] plus_i;
-        logic signed [26:0] plus_q;
-        logic signed [26:0] minus_i;
-        logic signed [26:0] minus_q;
+        logic signed [26:0] half_plus_i [2];
+        logic signed [26:0] half_plus_q [2];
+        logic signed [26:0] half_minus_i [2];
+        logic signed [26:0] half_minus_q [2];
 
         always_comb begin
             for (int s = 0; s < SLICES; s++) begin
@@ -191,16 +207,22 @@ module spine_cpe (
             end
         end
 
-        assign plus_i = term_i[0] + term_i[1] + term_i[2] + term_i[3];
-        assign plus_q = term_q[0] + term_q[1] + term_q[2] + term_q[3];
-        assign minus_i = ~term_i[0] + ~term_i[1] + ~term_i[2] + ~term_i[3] + 27'sd4;
-        assign minus_q = ~term_q[0] + ~term_q[1] + ~term_q[2] + ~term_q[3] + 27'sd4;
+        // PAIR SUMS, CYCLE 3
+        always_ff @(posedge half_clk) begin
+            for (int h = 0; h < 2; h++) begin
+                half_plus_i[h]  <= term_i[2*h] + term_i[2*h+1];
+                half_plus_q[h]  <= term_q[2*h] + term_q[2*h+1];
+                half_minus_i[h] <= ~term_i[2*h] + ~term_i[2*h+1] + 27'sd2;
+                half_minus_q[h] <= ~term_q[2*h] + ~term_q[2*h+1] + 27'sd2;
+            end
+        end
 
+        // TOTAL AND NEGATION, CYCLE 4
         always_ff @(posedge total_clk) begin
-            total_i[p]   <= plus_i;
-            total_q[p]   <= plus_q;
-            negated_i[p] <= minus_i;
-            negated_q[p] <= minus_q;
+            total_i[p]   <= half_plus_i[0] + half_plus_i[1];
+            total_q[p]   <= half_plus_q[0] + half_plus_q[1];
+            negated_i[p] <= half_minus_i[0] + half_minus_i[1];
+            negated_q[p] <= half_minus_q[0] + half_minus_q[1];
         end
 
         spine_cpe_cordic u_cordic (
@@ -215,7 +237,7 @@ module spine_cpe (
         );
     end
 
-    // VALID AND TAG PIPELINE, CYCLES 4 TO 14
+    // VALID AND TAG PIPELINE, CYCLES 5 TO 15
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int c = 4; c <= 13; c++) begin
