@@ -651,3 +651,10 @@ Each change below names the report or review that asked for it.
        let those bits take any value.
      - The tool notes, section Equivalence, which set the slice's unknown
        reference bits to don't care for this index.
+   * - The CPE's panel totals are formed in two stages, pair sums of the
+       slices' terms and then the total, which makes the round trip 19
+       cycles of its 20 (``spine_cpe``).
+     - Setup at SS of the routed top: -47.9 ps from the CPE's hold registers
+       into the negated totals, whose launching and capturing clock groups
+       in the spine came out 43 ps apart.
+     - Run record *Top closure*, section CPE sums.
