@@ -7,8 +7,9 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pdcch_top_func.sdc
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export FLOW_SCAN_ENABLE_FREE = 1
-# Input hold is judged this early (ps) in the flow, which repairs both corners in one session.
-export FLOW_PORT_HOLD_GUARD = 30
+# Input hold is judged this early (ps) in the flow, which repairs both corners in one session. At 30 ps its hold
+# buffers took the beam command's inputs, 130 um of wire from their pins, 53 ps past setup at SS.
+export FLOW_PORT_HOLD_GUARD = 12
 
 # LIBRARIES
 # The slices come in as hardened blocks, with an abstract and one timing view a corner.
