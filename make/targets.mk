@@ -5,6 +5,8 @@
 # tree. Figures go to build/targets/LEVEL_STAGE.txt.
 .PHONY: targets-slice targets-top targets-selftest
 TARGETS_DIR = $(BUILD)/targets
+# A miss passes only where this list names its key in the first column; an error never passes.
+TARGETS_PENDING ?= signoff/pending
 TARGET_LIBS = $(call corner_libs,SS) $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 TARGETS_SLICE_STAGE ?= $(if $(filter floorplan place,$(SLICE_VIEW_STAGE)),final,$(SLICE_VIEW_STAGE))
 
@@ -35,7 +37,13 @@ define targets_recipe
 	  grep -v "^\(level\|stage\|database\|misses\|missed\) " $$out.parts | awk '!seen[$$1]++' ; \
 	  cat $$out.results ; missed=$$(sed -n 's/^missed //p' $$out.parts) ; [ -z "$$missed" ] || echo missed $$missed ; \
 	} > $$out.txt ; rm -f $$out.parts $$out.results ; \
-	cat $$out.txt ; exit $$status
+	cat $$out.txt ; \
+	if [ $$status -eq 1 ] ; then \
+	  unlisted=$$(for key in $$(sed -n 's/^missed //p' $$out.txt) ; do \
+	    awk -v key=$$key '$$1 == key { found = 1 } END { exit !found }' $(TARGETS_PENDING) || echo $$key ; done) ; \
+	  if [ -z "$$unlisted" ] ; then echo "targets: every miss is listed in $(TARGETS_PENDING)" ; status=0 ; \
+	  else echo "targets: not listed in $(TARGETS_PENDING): $$unlisted" ; fi ; \
+	fi ; exit $$status
 endef
 
 targets-slice: STAGE ?= final

@@ -85,7 +85,8 @@ proc through_buffers {net} {
   return $nets
 }
 
-# Scan chains, traced from each scan input through SI and QN pins to a scan output.
+# Scan chains, traced from each scan input through SI and QN pins, and through the D and Q pins of lockup
+# latches, to a scan output.
 proc trace_chains {} {
   set block [ord::get_db_block]
   set complete 0
@@ -99,6 +100,7 @@ proc trace_chains {} {
     set reached 0
     for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
       set next ""
+      set latch ""
       foreach reach [through_buffers $net] {
         foreach port [$reach getBTerms] {
           if {[$port getName] eq "scan_out\[$index\]"} {
@@ -106,10 +108,17 @@ proc trace_chains {} {
           }
         }
         foreach iterm [$reach getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SI"} {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SI"} {
             set next [$iterm getInst]
+          } elseif {$pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+            set latch [$iterm getInst]
           }
         }
+      }
+      if {$next eq "" && $latch ne ""} {
+        set net [[$latch findITerm Q] getNet]
+        continue
       }
       if {$next eq ""} {
         break
