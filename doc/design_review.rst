@@ -151,15 +151,17 @@ their plusargs.
        ``cfg_`` and ``sym_`` fan-out (432 nets) and the APB and beam buses took
        93% of the 10 um channel's tracks.
      - moderate
-     - Only the APB slave's ``pclk`` registers and the beam input register sit
-       at the mouth. The shadow registers and the broadcasts sit at the
-       spine's centre.
+     - Only the APB slave's ``pclk`` registers sit at the mouth; the beam
+       command's input registers moved into the spine (run record *Top
+       closure*). The shadow registers and the broadcasts sit at the spine's
+       centre, and the LLR FIFOs hold 8 entries instead of 16.
      - Global route of the top with the channel's congestion (``make
-       congestion``): the channel carries 134 nets on 24% of its tracks.
-       Global route of the routed build still leaves 153 tracks of overflow
-       in the spine's LLR region, so the target of no overflow is open
+       congestion``): the channel carries 110 nets on 20% of its tracks, and
+       the LLR region no longer overflows. 8 gcells beside the north-west
+       slice remain over capacity by one or two tracks at the register bank's
+       clock roots, so the target of no overflow is open
        (``signoff/pending``); detailed routing ends with no violation (run
-       record *Top through routing*).
+       record *Top closure*).
    * - R2-1
      - History stayed counted when a CORESET moved to another beam on the same
        panel at the same position. The time filter and the CPE then mixed the
@@ -203,8 +205,9 @@ their plusargs.
      - ``+case=reset_apb``, with APB resets 1 to 3 ``clk`` cycles after a
        commit request and a write in the first ``pclk`` cycle after the
        release, and the testbench assertion that ``apb_pready`` stays low for
-       two ``pclk`` edges after ``presetn`` rises. A clear at the first
-       ``pclk`` edge instead of the fourth is not told apart by any run.
+       two ``pclk`` edges after ``presetn`` rises. ``+case=apb_clear``
+       tells a clear at the first ``pclk`` edge from one at the fourth, with
+       ``clk`` slowed so that the core's capture comes after the first edge.
    * - R2-6
      - After a core reset alone, traffic was accepted before the configuration
        had been restored.

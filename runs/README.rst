@@ -60,6 +60,20 @@ holds, each with the ones before it.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | slice sign-off       | fede2cf | slice  | sign-off    | +7.9    | 0       | +6.5   | -        | 0   | 64,708 / 9,850       |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice budgets, rd 2  | 3d248b5 | slice  | GDS         | -1.2    | -0.001  | +7.0   | -        | 0   | - / 9,889            |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top closure fixes    | b7783c7 | top    | route       | -47.9   | -2.51   | -      | 46       | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top closure fixes    | b7783c7 | top    | eco, GDS    | -47.7   | -       | +5.2   | -        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, CPE stage       | de44c5b | top    | route       | -18.5   | -0.56   | -      | 18       | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, hold guard 12   | 463fe87 | top    | route       | -4.1    | -0.01   | -9.2   | 2        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, ECO margin 15   | 89493ba | top    | eco, GDS    | -11.5   | -0.02   | +4.8   | -        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top slack check      | 89493ba | top    | sign-off    | 0.0     | 0       | +3.6   | -        | -   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -81,3 +95,18 @@ Records
 - *Top through routing*: channel keep-outs, scan chains by clock group, the
   H-tree's legs and routes, the routed ECO and the top's GDS.
 - *Whole sign-off runs*: the sign-off command's whole runs on both levels.
+- *Top closure*: the beam command's registers moved into the spine, the LLR
+  output and FIFO depth, the CPE sums and the CPE totals' stage, the routed
+  ECO's setup margin, the don't-use fix and the tap spread, with the builds
+  from fede2cf to 89493ba.
+- *Slice port budgets from flat timing*: the budgets per interface from two
+  rounds of flat timing, and the slice closed to them.
+- *Top static drop*: where the top's drop accrued layer by layer, and the
+  denser vias and meshes that took it from 2.158% to 1.081%.
+- *Scan chain balance*: the slice chains continued through the spine with
+  lockup latches, from 6,361 to 1,980 flops in the longest chain.
+- *Slice mutant survivors*: each of the slice's surviving mutants, the test
+  that kills it or the reason it cannot be told apart.
+- *Clock, boundary hold, round trip and density of the final layouts*: the
+  H-tree, hold across the slice boundaries, the CPE round trip per stage and
+  the slice's density, on the build of fede2cf.

@@ -1,0 +1,166 @@
+Top closure
+===========
+
+The top's whole sign-off run on the build of commit fede2cf failed slack,
+clocks and ir. We took the misses class by class, each from its report lines
+to a cause, and judged each fix on a full build of both levels. The builds
+below ran with 6 to 10 threads from the commits named, each with the fixes of
+the rows above it. The build of 463fe87, with its ECO and final stages rerun
+at 89493ba, is the one that the pending list and the README quote.
+
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+| Build                 | Commit  | Route WNS | Route TNS | After ECO  | Hold FF  | Tap spread SS  |
+|                       |         | (ps, SS)  | (ns)      | (ps, SS)   | (ps)     | (ps, final)    |
++=======================+=========+===========+===========+============+==========+================+
+| before                | fede2cf | -32.1     | -0.79     | -49.0      | -22.7    | 9.5            |
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+| fences, trim, RTL     | b7783c7 | -47.9     | -2.51     | -47.7      | +5.2     | 17.2           |
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+| CPE stage, legs       | de44c5b | -18.5     | -0.56     | -52.9      | +5.1     | 16.5           |
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+| input hold guard 12   | 463fe87 | -4.1      | -0.01     | -11.5      | +4.9     | 8.3            |
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+| ECO margin 15 ps      | 89493ba | (463fe87) | (463fe87) | -11.5      | +4.8     | 8.6            |
++-----------------------+---------+-----------+-----------+------------+----------+----------------+
+
+The figures are the flow's own stage reports (extracted wires, both corners
+in one session). The last build reran only the ECO and final stages of the
+one before. On it the sign-off command's slack check (``--only slack``,
+``-j 5``) passes every item: setup 0.0 ps at SS, hold +3.6 ps at FF, and in
+the shift mode +789 ps and +3.6 ps. On the build of 463fe87 its structure,
+crossings, grid, electrical, parasitics, macros, routing and ir checks pass,
+the top's drop at 1.081%::
+
+    FAIL  slack  setup/func/SS: -0.007972 ns, beam_data[16] to u_spine.u_beam.u_input.data_q[16]; 13 of 17734 endpoints miss
+    PASS  ir     2 of 3 items passed (the third, a pending row with nothing under it)
+
+The flow's worst path at SS (-11.5 ps, in the CORDIC) meets in the sign-off
+command's timing; its inputs read 13 ps better in the flow than in sign-off,
+which the ECO's 15 ps margin covers.
+
+Beam command at the west mouth
+------------------------------
+
+The whole run failed hold at FF on 144 endpoints (-21.8 ps), port-register skew
+on 23 registers (37.9 ps against 33.9 ps) and removal of ``rst_n`` in the shift
+mode (-89.7 ps), all at the beam command's input registers and their reset
+synchronizer. They sat in a fence at the west channel mouth, 130 um from the
+spine, and their clock came from the spine's west tap along the channel in
+leaf wire: early at SS against the other port registers and late at FF.
+
+The input registers and the synchronizer now sit at the spine's west edge in
+the centre fence, on the spine's own clock, and the 34 beam nets run the
+channel as buffered wires. Only the APB slave stays at the mouth. The first
+build after the move missed setup by 52.9 ps on ``beam_valid``: the flow
+judged input hold 30 ps early, and its hold buffers on the inputs' shared
+wire took the setup budget of 340 ps. The guard is now 12 ps, above the 8 ps
+that it was set to cover.
+
+LLR output and the LLR merge region
+-----------------------------------
+
+At route the top missed setup by 32.1 ps from the LLR FIFOs' read multiplexers
+into ``llr_tdata`` and by 25.6 ps from ``llr_tready`` into the beat register's
+clock gate, and global route left 71 gcells over capacity in the LLR merge
+region (153 tracks in the flow's own global route). The RTL changes listed in
+the specification's RTL freeze section put every LLR output behind a register
+pair and cut each FIFO from 16 to 8 entries, as the microarchitecture note
+derives from the credit loop. The spine went from 20,418 to 16,103 flops.
+
+After the change no LLR path is among the worst, and the region is clear.
+The fresh global route of the grt stage (``make congestion
+CONGESTION_STAGE=grt``) went from 71 gcells over capacity to 18, and the
+flow's own global route from 153 tracks to 46. The 18 that remained on b7783c7 sat at the
+spine's west edge at the height of the north-west slice's interfaces and at
+the west channel mouth, where the register bank's ``pclk`` clock gates hang
+their root nets with double spacing::
+
+    capacity:26 usage:27 congestion:3   bbox = (139.08, 237.12) - (139.65, 237.69)
+    4 net:clknet_2_0__f_u_spine_u_regs_u_commit__0928_
+    4 net:clknet_1_0__f_u_spine_u_regs_u_bank__1294_
+
+The pictures are that target's, on the builds of fede2cf (left) and 463fe87
+(right); each marks the gcells over capacity. On 463fe87 the fresh global
+route leaves 8 gcells, each over by one or two tracks, and the flow's own 2
+tracks.
+
+.. image:: ../doc/images/congestion_grt_fede2cf.png
+   :width: 45%
+
+.. image:: ../doc/images/congestion_grt_463fe87.png
+   :width: 45%
+
+CPE sums
+--------
+
+The worst setup path at SS ran from ``u_spine.g_slice[3].sum_q``, the CPE
+input registers beside the south-east slice, into ``hold_q`` at the spine's
+centre (-33.2 ps): 145 ps of buffered wire across the spine and a 24-bit add,
+with the launching clock 80 ps after the capturing one (the two groups hang
+on different legs, and 45 ps of it is the 5% derate on about 450 ps of
+unshared tree). The slice's port register into ``sum_q`` had 420 ps in hand.
+
+The input registers now sit in the centre fence with the CPE, so the wire
+crosses the spine in the cycle that has the room. The next stage then bound:
+the four-term total and its negation missed by 47.9 ps at route, with its
+launching group 43 ps after its capturing one. A lower trim target for the
+spine's clock groups (190 ps after the taps in place of 220) and a branch of
+its own for the spine's middle third each made the spread between the
+spine's groups worse after routing (up to 60 ps) and were dropped. The totals
+are now formed in two stages, which makes the round trip 19 cycles of its
+20; the microarchitecture note's cycle table and the RTL freeze section say
+so. The worst path at route went from -47.9 to -18.5 ps, in the CPE's
+normalization and the loops' accumulators.
+
+Routed ECO
+----------
+
+The ECO stage used to trade setup for limits: on fede2cf it kept -31.9 ps
+through round 1 and ended at -48.8 ps once round 3 repaired 1,044 pins over
+their limits. It now asks for 5 ps of setup in hand, which hold repair keeps,
+and lets the clocks of late registers move::
+
+    fede2cf  Routed: setup -31.924, hold -38.456, limits 1077
+             Round 3 kept: setup -48.772, hold -37.508, limits 81
+    b7783c7  Routed: setup -47.875, hold -37.201, limits 414
+             Round 3 kept: setup -47.723, hold 1.466, limits 1
+    de44c5b  Routed: setup -18.475, hold -34.602, limits 389
+             Round 2 kept: setup -23.216, hold 1.055, limits 1
+
+Hold and limits are now repaired in the rounds, and setup moves by 0.2 and
+4.7 ps where it lost 17 ps.
+
+Cells that the don't-use list bars
+----------------------------------
+
+The floorplan's timing repair and the repair after placement ran before any
+stage of the stock flow had set the don't-use list, and placed 8,409 and
+then 12,525 cells of the barred ``*xp*`` sizes at the top (the slice alike).
+Both stages now set the list first, and the routed levels hold no such logic
+cell. The fillers of one site (``FILLERxp5``) stay: they are fill, not logic,
+and the fill list names them. Hold buffers are now ``BUF`` cells, which took
+the top's hold-buffer share from 2.49% to 4.98% of its cell area (limit 7%).
+
+Tap spread
+----------
+
+The taps were 9.5 ps apart at SS on fede2cf and 16.4 to 17.2 ps on the next
+three builds. Legs leave M7 for 20 to 55 um of M6 near the channel, where the
+APB and beam nets enter the spine, and the global router's guides already
+hold the detour. Holding the legs to their straight length (in place of
+matching their lengths) did not keep them straight. On the build of 463fe87
+the spread is 8.3 ps (8.6 ps after the ECO rerun), with the north-west, south-
+west and south-east legs 135, 115 and 127 um long against 97 um straight, so
+the target is met by the balance of the detours and not by their absence.
+Keeping the legs out of the mouth's nets is the next step.
+
+What was not checked
+--------------------
+
+The builds were judged on the flow's reports; the sign-off command's own
+figures were taken on the last two builds only, with ``--only``. No whole run
+of either level was made after the changes. The slice's whole run on the
+build of 463fe87 (stopped after its ir check) failed only ir: 1.083% on VDD
+and 1.071% on VSS against 1.0%, since its repairs now use the stronger cells;
+its slack, equivalence, LVS, gate-level simulation and the rest that had run
+passed.
