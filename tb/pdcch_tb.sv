@@ -938,7 +938,6 @@ module pdcch_tb;
     last_progress_cycle = cycle;
     segment_index = 0;
     segments_to_skip = 0;
-    core_blocked = 1'b1;
     core_release_time = 0.0;
     core_release_edges = 0;
     burst_starts = 0;

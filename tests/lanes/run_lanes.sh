@@ -41,15 +41,16 @@ EOF
 
 # CASES
 # Every folder with an ops.hex must be among the bench's plusargs, so that no case is left out.
+# A run may pair cases with commas; each pair runs as one bench run, as in sign-off.
 cases=$(python3 -c "import json,sys; print(' '.join(p.split('=',1)[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs'] if p.startswith('+case=')))" "$DESIGN")
 for folder in tests/cases/*/ops.hex; do
   name=$(basename "$(dirname "$folder")")
-  case " $cases " in
+  case " ${cases//,/ } " in
     *" $name "*) ;;
     *) misses+=("case_not_listed_$name") ;;
   esac
 done
-case " $cases " in
+case " ${cases//,/ } " in
   *" workload "*) ;;
   *) misses+=("case_not_listed_workload") ;;
 esac
