@@ -194,13 +194,27 @@ need few, small pilot terms (a single-group carrier at low amplitude) with
 many carries out of bit 7, and a check of the correction itself, which only
 the LLRs show.
 
+After the RTL changes
+---------------------
+
+On the RTL after the freeze (commit 72dc86c, with reset_pulse in the runs),
+the function runs of CI caught 26 of 30 mutants over all modules and 17 of 20
+in control logic. Mutant 17 is caught by doppler as above. Mutant 27 (bit 0 of
+``cur_active``'s reset value inverted in ``slice_ctrl``) joined the survivors:
+the command had proved it equivalent before, and since the reader's slot
+index changed its proof runs out of the command's time limit, so it counts as
+a survivor. Mutant 27 has neither a test nor an argument here yet::
+
+    PASS  mutants      2 of 2 items passed, 948 s
+          note: survivor 27 (all): rtl/slice/slice_ctrl.sv:233: bit 0 of a constant inverted in 'if (!rst_n) begin', in the logic of u_ctrl.cur_active
+
 What failed or went unchecked
 -----------------------------
 
 - Mutants 9, 12, 90, 96 and 97 stay survivors in the sign-off figure, since
   only the command's own proof replaces a mutant. Mutants 9 and 90 are
   equivalent only in the top and would need a bench of the slice alone.
-- Mutant 21 is open.
+- Mutants 21 and 27 are open.
 - The figures of the last column rest on the proposed run lists. The mutant
   check was not run with reset_pulse, and not on the reset change's RTL.
 - The simulation assertions ran in Verilator only.
