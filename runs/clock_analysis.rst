@@ -304,6 +304,34 @@ The slices in the top's picture carry the slice's own memories and density,
 mirrored for the west slices. The open viewer's pictures (``make pictures``)
 now drop the power wires from the session before drawing.
 
+On the closed build
+-------------------
+
+We ran the same targets on the build of commit 463fe87 with its ECO and final
+stages rerun at 89493ba (``make analysis`` with ``ANALYSIS_TOP_SPEF`` empty,
+so that the top is extracted in each session, two threads a session)::
+
+    tap_spread_ps_ocv 8.6           tap_spread_ps_nominal 8.2
+    levels_insertion_ps_ocv 425.1 494.7
+    levels_skew_ps_ocv 69.6         slice_skew_ps 39.2
+    ocv_gap_tap_north_west_ps 14.1  ocv_gap_spine_north_west_ps 49.0
+    hold_u_slice0_slice_to_spine_ps 16.0 (FF)
+    hold_u_slice0_spine_to_slice_ps 59.0 (FF)
+
+- The taps and the spine's registers open the same gaps under OCV as before:
+  13 to 14 ps at the taps and 48 to 49 ps at the spine's registers.
+- Hold at FF leaves at least 16.0 ps on every slice-to-spine path (the
+  tracking data of ``u_slice0``) and 59.0 ps on every spine-to-slice path,
+  against -3.7 and -4.2 ps in the south slices before. The ``scan_in``
+  paths into the slices still read negative in the functional mode, where
+  only the shift mode makes them real.
+- The round-trip target still maps the stages of the table above and reads
+  18 cycles: it does not know the pair-sum stage that the CPE gained since
+  (19 cycles, microarchitecture note), so its stage figures after cycle 2 are
+  shifted by one and are not quoted here. Its worst stage, a CORDIC iteration
+  at -11.5 ps in the session's extraction, meets in the sign-off command's
+  timing.
+
 Not checked
 -----------
 
