@@ -308,7 +308,8 @@ Keep-outs and routing
   sides and 0.54 um above and below.
 - The top keeps standard cells out of both channels between the north and
   south slices with soft blockages, except for the fence at the west mouth
-  that holds the APB slave and the beam command input register. The spine's
+  that holds the APB slave. The beam command's input registers sit at the
+  spine's west edge. The spine's
   units are held in fences at its north end, centre and south end.
 - The H-tree uses M6 and M7 with double width and spacing, outside the
   slices. Signal routing at the top uses M2 to M7, and inside the slices M2
@@ -482,7 +483,9 @@ We allow 3 ps, just above their sum of about 2.5 ps. The top's routed ECO
 keeps 5 ps of hold margin, so a model error under 3 ps cannot by itself turn a
 repaired top-level hold path into a miss.
 
-Results on the final slice database, 11,444 figures a corner:
+Results on the slice database of the build of commit fede2cf, 11,444 figures a
+corner (on the build of 463fe87 the worst differences are 2.663, 2.676 and
+2.692 ps at SS, TT and FF, and the abstract and GDS checks pass):
 
 +---------+---------------------+--------------------------------------------+
 | Corner  | Worst difference    | Where                                      |
