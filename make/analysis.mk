@@ -2,7 +2,7 @@
 # Figures of the final databases as key-value text in $(BUILD)/analysis: the H-tree and insertion per corner, hold
 # across the slice boundaries, the CPE round trip's stages, the slice's placement density and the pin maps. The
 # databases are read in place and never made here, so a stale database gives stale figures, never a rebuild.
-.PHONY: analysis analysis-clock analysis-hold analysis-round-trip analysis-density analysis-pins floorplan-pictures
+.PHONY: analysis analysis-clock analysis-hold analysis-round-trip analysis-round-trip-selftest analysis-density analysis-pins floorplan-pictures
 
 ANALYSIS_DIR = $(BUILD)/analysis
 ANALYSIS_THREADS ?= 1
@@ -65,17 +65,54 @@ analysis-hold: $(ANALYSIS_DIR)/hold_FF.txt $(ANALYSIS_DIR)/hold_SS.txt $(ANALYSI
 	@grep -h "^hold_u_slice.*_ps \|^flat_" $^
 
 # CPE ROUND TRIP
-# Spine stages from the routed top at SS, slice stages from the slice's own timing at SS.
+# Spine stages from the routed top at SS, slice stages from the slice's own timing at SS. Every cycle from 0 to
+# the last must hold registers, so that a stage whose pattern no longer matches fails here and never shortens
+# the count.
 $(ANALYSIS_DIR)/round_trip_top_SS.txt: FORCE
 	$(call top_session,analysis_round_trip.tcl,SS,$@)
 
+# $(call round_trip_summary,STAGE_REPORTS,OUT)
+round_trip_summary = grep -h "^stage_" $(1) | sort -t_ -k3,3n -s > $(2) ; \
+	last=$$(sed -n 's/^stage_cycle_\([0-9]*\)_.*_registers [1-9].*/\1/p' $(2) | sort -n | tail -1) ; \
+	for cycle in $$(seq 0 $${last:-0}) ; do \
+	  grep -q "^stage_cycle_$${cycle}_.*_registers [1-9]" $(2) || \
+	    { echo "analysis: no registers in cycle $$cycle of the round trip" ; rm -f $(2) ; exit 1 ; } ; \
+	done ; \
+	echo "register_stages $$(grep -c '^stage_cycle_[0-9]*_.*_registers [1-9]' $(2))" >> $(2) ; \
+	echo "cycles $$last" >> $(2)
+
 $(ANALYSIS_DIR)/round_trip.txt: $(ANALYSIS_DIR)/slice_SS.txt $(ANALYSIS_DIR)/round_trip_top_SS.txt
-	@grep -h "^stage_" $^ | sort -t_ -k3,3n -s > $@
-	@echo "register_stages $$(grep -c '^stage_cycle_[0-9]*_.*_registers [1-9]' $@)" >> $@
-	@echo "cycles $$(sed -n 's/^stage_cycle_\([0-9]*\)_.*_registers [1-9].*/\1/p' $@ | sort -n | tail -1)" >> $@
+	@$(call round_trip_summary,$^,$@)
 
 analysis-round-trip: $(ANALYSIS_DIR)/round_trip.txt
 	@cat $<
+
+# ROUND TRIP SELF-TEST
+# Two bad inputs, each of which must fail: stage reports in which cycle 3 matched no register, and the top with
+# its pair-sum registers renamed in the session.
+ROUND_TRIP_SELFTEST = $(ANALYSIS_DIR)/round_trip_selftest
+
+analysis-round-trip-selftest:
+	@mkdir -p $(ROUND_TRIP_SELFTEST)
+	@for cycle in 0 1 2 4 5 ; do echo "stage_cycle_$${cycle}_stage_registers 8" ; done \
+	  > $(ROUND_TRIP_SELFTEST)/stages.txt
+	@echo "stage_cycle_3_pair_sums_registers 0" >> $(ROUND_TRIP_SELFTEST)/stages.txt
+	@if ( $(call round_trip_summary,$(ROUND_TRIP_SELFTEST)/stages.txt,$(ROUND_TRIP_SELFTEST)/round_trip.txt) ) \
+	  > $(ROUND_TRIP_SELFTEST)/summary.log 2>&1 ; then \
+	  echo "round trip self-test: a report without cycle 3 passed" ; exit 1 ; fi
+	@grep -q "^analysis: no registers in cycle 3 " $(ROUND_TRIP_SELFTEST)/summary.log || \
+	  { cat $(ROUND_TRIP_SELFTEST)/summary.log ; exit 1 ; }
+	@echo "round trip self-test: the report without cycle 3 failed"
+	@printf '%s\n' 'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match {*half_plus_*} [$$inst getName]] || [string match {*half_minus_*} [$$inst getName]]} {' \
+	  '    $$inst rename "renamed_[$$inst getId]"' '  }' '}' > $(ROUND_TRIP_SELFTEST)/rename_pair_sums.tcl
+	-$(call top_session,analysis_round_trip.tcl,SS,$(ROUND_TRIP_SELFTEST)/round_trip_top_SS.txt,\
+	  ANALYSIS_EDIT=$(ROUND_TRIP_SELFTEST)/rename_pair_sums.tcl)
+	@test ! -f $(ROUND_TRIP_SELFTEST)/round_trip_top_SS.txt || \
+	  { echo "round trip self-test: the top without pair sums passed" ; exit 1 ; }
+	@grep -q "analysis: no registers of cycle_3_pair_sums" $(ROUND_TRIP_SELFTEST)/round_trip_top_SS.log || \
+	  { tail -20 $(ROUND_TRIP_SELFTEST)/round_trip_top_SS.log ; exit 1 ; }
+	@echo "round trip self-test: the top without pair sums failed"
 
 # SLICE PLACEMENT DENSITY
 ANALYSIS_LEFS = $(PICTURE_LEFS) $(SLICE_DIR)/views/pdcch_slice.lef

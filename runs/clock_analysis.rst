@@ -185,68 +185,87 @@ here. The shift mode's own timing judges them.
 CPE round trip
 --------------
 
-Worst setup slack at SS into each stage's registers (the slice's stages from
-its own timing, the spine's and the slice pins from the routed top):
+Worst setup slack at SS into each stage's registers, on the build of 463fe87
+with the ECO rerun at 89493ba (``make analysis-round-trip`` with
+``ANALYSIS_TOP_SPEF`` empty, so that the top is extracted in the session, four
+threads). The slice's stages come from its own timing, the spine's and the
+slice pins from the routed top.
 
-+-------+--------------------------------------------+-----------+-----------+
-| Cycle | Registers                                  | Registers | Slack (ps)|
-+=======+============================================+===========+===========+
-| 0     | slice CPE port registers (from the         | 195       | +181.8    |
-|       | accumulators, +44.1)                       |           |           |
-+-------+--------------------------------------------+-----------+-----------+
-| 1     | spine input registers beside each slice    | 780       | +105.4    |
-+-------+--------------------------------------------+-----------+-----------+
-| 2     | ``spine_cpe`` per-slice sums               | 400       | -34.9     |
-+-------+--------------------------------------------+-----------+-----------+
-| 3     | carry-save total per panel and negation    | 216       | +4.3      |
-+-------+--------------------------------------------+-----------+-----------+
-| 4     | normalization                              | 52        | +10.8     |
-+-------+--------------------------------------------+-----------+-----------+
-| 5     | octant fold                                | 54        | +145.7    |
-+-------+--------------------------------------------+-----------+-----------+
-| 6     | CORDIC iteration 0                         | 58        | +25.2     |
-+-------+--------------------------------------------+-----------+-----------+
-| 7     | iteration 1                                | 92        | +24.5     |
-+-------+--------------------------------------------+-----------+-----------+
-| 8     | iteration 2                                | 86        | -16.9     |
-+-------+--------------------------------------------+-----------+-----------+
-| 9     | iteration 3                                | 86        | +12.4     |
-+-------+--------------------------------------------+-----------+-----------+
-| 10    | iteration 4                                | 86        | +18.2     |
-+-------+--------------------------------------------+-----------+-----------+
-| 11    | iteration 5                                | 86        | +19.0     |
-+-------+--------------------------------------------+-----------+-----------+
-| 12    | iteration 6                                | 72        | +40.1     |
-+-------+--------------------------------------------+-----------+-----------+
-| 13    | iteration 7                                | 38        | +38.2     |
-+-------+--------------------------------------------+-----------+-----------+
-| 14    | iteration 8 into the phase register        | 30        | +17.9     |
-+-------+--------------------------------------------+-----------+-----------+
-| 15    | repeaters beside each slice                | 148       | +2.9      |
-+-------+--------------------------------------------+-----------+-----------+
-| 16    | slice port registers, at the slice pins    | 35 a slice| +121.1    |
-+-------+--------------------------------------------+-----------+-----------+
-| 17    | slice distribution registers               | 32        | +161.3    |
-+-------+--------------------------------------------+-----------+-----------+
-| 18    | phase registers in the derotator lanes     | 64        | +413.1    |
-+-------+--------------------------------------------+-----------+-----------+
++-------+--------------------------------------------+------------+------------+
+| Cycle | Registers                                  | Registers  | Slack (ps) |
++=======+============================================+============+============+
+| 0     | slice CPE port registers (from the         | 195        | +186.2     |
+|       | accumulators, +41.5)                       |            |            |
++-------+--------------------------------------------+------------+------------+
+| 1     | spine input registers beside each slice    | 780        | +135.7     |
++-------+--------------------------------------------+------------+------------+
+| 2     | per-slice sums at ``spine_cpe``            | 400        | +5.1       |
++-------+--------------------------------------------+------------+------------+
+| 3     | pair sums of slices 0 and 1 and of slices  | 432        | +24.0      |
+|       | 2 and 3, and their negations               |            |            |
++-------+--------------------------------------------+------------+------------+
+| 4     | total per panel and its negation           | 216        | +13.2      |
++-------+--------------------------------------------+------------+------------+
+| 5     | normalization                              | 52         | +10.6      |
++-------+--------------------------------------------+------------+------------+
+| 6     | octant fold                                | 54         | +63.4      |
++-------+--------------------------------------------+------------+------------+
+| 7     | CORDIC iteration 0                         | 58         | +16.8      |
++-------+--------------------------------------------+------------+------------+
+| 8     | iteration 1                                | 92         | +17.9      |
++-------+--------------------------------------------+------------+------------+
+| 9     | iteration 2                                | 86         | -11.5      |
++-------+--------------------------------------------+------------+------------+
+| 10    | iteration 3                                | 86         | +17.8      |
++-------+--------------------------------------------+------------+------------+
+| 11    | iteration 4                                | 86         | +12.5      |
++-------+--------------------------------------------+------------+------------+
+| 12    | iteration 5                                | 86         | +14.0      |
++-------+--------------------------------------------+------------+------------+
+| 13    | iteration 6                                | 72         | +36.1      |
++-------+--------------------------------------------+------------+------------+
+| 14    | iteration 7                                | 38         | +19.4      |
++-------+--------------------------------------------+------------+------------+
+| 15    | iteration 8 into the phase register        | 30         | +22.0      |
++-------+--------------------------------------------+------------+------------+
+| 16    | repeaters beside each slice                | 148        | +34.1      |
++-------+--------------------------------------------+------------+------------+
+| 17    | slice correction port registers, at the    | 35 a slice | +31.8      |
+|       | slice pins                                 |            |            |
++-------+--------------------------------------------+------------+------------+
+| 18    | slice distribution registers               | 32         | +139.4     |
++-------+--------------------------------------------+------------+------------+
+| 19    | phase registers in the derotator lanes     | 64         | +445.9     |
++-------+--------------------------------------------+------------+------------+
 
-The netlists hold all 19 register stages, so the round trip takes 18 cycles
-against the limit of 20. Two stages miss setup at SS:
+The netlists hold all 20 register stages, so the round trip takes 19 cycles
+against the limit of 20. The stages take the data registers. The valid and
+tag registers beside cycles 2 to 15 and the clock gates of cycles 2 to 4 are
+not in the table.
 
-- Cycle 2: from the input register beside ``u_slice3`` (south-east) to the
-  per-slice sum at ``spine_cpe``. The wire to the spine's centre takes two
-  repeaters (145 ps), and the launch clock is 79.5 ps later than the capture
-  clock, because the input registers sit behind the south-east tap's gated
-  branch and ``spine_cpe`` behind the centre's.
-- Cycle 8: the z adder of iteration 2, a 16-bit add inside ``spine_cpe``,
-  with no long wire.
+- Cycle 9, the z adder of iteration 2 in panel 1, is the only miss
+  (-11.5 ps). It meets in the sign-off command's timing of the same build.
+- The split total leaves 24.0 ps into the pair sums and 13.2 ps into the
+  totals.
+- The per-slice sums leave 5.1 ps from ``u_slice0`` and 13.5 to 17.7 ps from
+  the other slices.
+- On the way back the tightest slice is ``u_slice2`` (south-west), with
+  +34.1 ps into its repeater and +31.8 ps at its pins.
 
-On the way in, the south-east slice is the farthest: its input stage has the
-least margin (+105.4 ps) and its sums miss at cycle 2. On the way back the
-tightest stage is the repeater for ``u_slice2`` (+2.9 ps), and the slice pins
-of ``u_slice3`` (+121.1 ps). Both misses belong to the top's open setup miss
-at SS.
+The ECO of 463fe87 before the rerun reads the same 19 cycles and register
+counts, with less slack at cycles 2, 4 and 5 (+2.5, +6.4 and +5.9 ps).
+
+On the build of fede2cf, before the pair-sum stage, the same target read 18
+cycles. The per-slice sums from ``u_slice3`` missed by 34.9 ps there, because
+the wire to the spine's centre took two repeaters and the launch clock came
+79.5 ps after the capture clock, and iteration 2 missed by 16.9 ps.
+
+Each session fails when a stage matches no register or no path reaches its
+registers, and the summary fails when a cycle between 0 and the last has no
+registers, so a renamed stage cannot shorten the count. ``make
+analysis-round-trip-selftest`` shows both failures, on stage reports in which
+cycle 3 matched nothing and on the top with its pair-sum registers renamed in
+the session.
 
 Slice density beside the memories
 ---------------------------------
@@ -325,12 +344,8 @@ so that the top is extracted in each session, two threads a session)::
   against -3.7 and -4.2 ps in the south slices before. The ``scan_in``
   paths into the slices still read negative in the functional mode, where
   only the shift mode makes them real.
-- The round-trip target still maps the stages of the table above and reads
-  18 cycles: it does not know the pair-sum stage that the CPE gained since
-  (19 cycles, microarchitecture note), so its stage figures after cycle 2 are
-  shifted by one and are not quoted here. Its worst stage, a CORDIC iteration
-  at -11.5 ps in the session's extraction, meets in the sign-off command's
-  timing.
+- The round trip reads 19 cycles, with the stages given in the CPE round
+  trip section above.
 
 Not checked
 -----------
