@@ -113,10 +113,16 @@ proc latch_source {net} {
 }
 
 # SINKS
-# Every pin on the clock port's net goes to the tap of its quadrant. A lockup latch after a slice's scan output
-# keeps the slice's clock, so it goes on that slice's tap.
+# Every pin on the clock port's net goes to the tap of its quadrant, which scan stitching has fixed for the
+# ungated registers and their lockup latches. A lockup latch after a slice's scan output keeps the slice's clock,
+# so it goes on that slice's tap.
+proc quadrant_of {x y centre_y trunk_x} {
+  return "[expr {$y > $centre_y ? "north" : "south"}]_[expr {$x < $trunk_x ? "west" : "east"}]"
+}
+
 set sinks {}
 set slice_latches {}
+set synchronizers {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -129,9 +135,29 @@ foreach iterm [$root_net getITerms] {
       continue
     }
   }
-  lassign [centre_um [$inst getBBox]] x y
-  set quadrant "[expr {$y > $centre_y ? "north" : "south"}]_[expr {$x < $trunk_x ? "west" : "east"}]"
-  dict lappend sinks $quadrant $iterm
+  set tagged [odb::dbStringProperty_find $inst scan_quadrant]
+  if {$tagged ne "NULL"} {
+    dict lappend sinks [$tagged getValue] $iterm
+  } elseif {[regexp {^(.*)\.stage\[\d+\]} [$inst getName] -> synchronizer]} {
+    dict lappend synchronizers $synchronizer $iterm
+  } else {
+    lassign [centre_um [$inst getBBox]] x y
+    dict lappend sinks [quadrant_of $x $y $centre_y $trunk_x] $iterm
+  }
+}
+
+# The stages of a synchronizer stay on one tap, the one nearest their mean place, since a stage on the next tap
+# would see the whole skew between the two as a hold miss.
+dict for {synchronizer iterms} $synchronizers {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre_um [[$iterm getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set quadrant [quadrant_of [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}] $centre_y $trunk_x]
+  dict lappend sinks $quadrant {*}$iterms
 }
 foreach iterm [$root_net getITerms] {
   $iterm disconnect
