@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/clock_tree_util.tcl
+source $::env(FLOW_SCRIPTS)/top_clock_groups.tcl
 
 # SPINE CLOCK TRIM
 # The spine's registers fall into groups behind one clock gate or one delay chain, and the tree builder balances
@@ -8,47 +9,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend taps [pin_arrival "[$inst getName]/clk"]
-  }
-}
-set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $::env(TOP_CLOCK_SLICE_INSERTION)}]
-
-# The net at the root of a register's group: a clock gate's output or a delay chain's end.
-proc group_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[string match ICG* $master] || [string match clock_delay_* [$source getName]] ||
-        [string match clock_trim_* [$source getName]]} {
-      return $net
-    }
-    set net [[$source findITerm A] getNet]
-  }
-  return ""
-}
-
-proc group_means {} {
-  set groups [dict create]
-  foreach pin [register_clock_pins] {
-    set root [group_root [sta::sta_to_db_inst [$pin instance]]]
-    if {$root ne ""} {
-      dict lappend groups [$root getName] [get_property $pin arrival_max_rise]
-    }
-  }
-  set means [dict create]
-  dict for {name arrivals} $groups {
-    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
-  return $means
-}
+set target [trim_target]
 
 set tolerance [expr {$::env(TOP_CLOCK_TRIM_TOLERANCE)}]
 set added 0
@@ -96,5 +57,37 @@ dict for {name mean} [group_means] {
 set spread [lsort -real $spread]
 puts [format "spine clock trim: target %.1f ps, %d delay cells, group means %.1f to %.1f ps, %d groups late" \
         $target $added [lindex $spread 0] [lindex $spread end] $late]
+
+# PCLK TREE RULE
+# The register bank's pclk tree, gated branches included, drops the double spacing that the tree builder gives to
+# its upper nets. Those nets crowded M6 and M7 at the spine's west edge, overflowed there and pushed the
+# north-west leg of the H-tree 10 um off its column. A 10 ns clock does not need the rule.
+set queue [list [[$block findBTerm pclk] getNet]]
+set seen [dict create]
+set cleared 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || !([is_buffer_master $master] || [string match ICG* [$master getName]])} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "pclk tree: $cleared of [dict size $seen] nets lose the double spacing"
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl

@@ -16,6 +16,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/top_clock_layers.tcl
 
 # FILL
 # Fillers leave no room for buffers; they come back after the repair.
