@@ -73,7 +73,7 @@ FLOORPLAN_SCRIPTS = flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl flow/s
 SLICE_FLOORPLAN_INPUTS = $(SLICE_DIR)/synth/pdcch_slice.v $(SLICE_SDC) flow/pdcch_slice/config.mk $(FLOORPLAN_SCRIPTS) \
 	$(wildcard flow/scripts/slice_*.tcl)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/pdcch_top.v $(TOP_SDC) flow/pdcch_top/config.mk $(FLOORPLAN_SCRIPTS) \
-	$(addprefix flow/scripts/top_,$(addsuffix .tcl,outline floorplan geometry macros pdn pins regions blockages)) $(SLICE_VIEWS)
+	$(addprefix flow/scripts/top_,$(addsuffix .tcl,outline floorplan geometry macros pdn pins regions blockages clock_layers)) $(SLICE_VIEWS)
 
 # $(call floorplan_recipe,LEVEL,SDC)
 define floorplan_recipe
@@ -118,7 +118,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call floorplan_recipe,pdcch_top,$(TOP_SDC))
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.stamp flow/scripts/scan_stitch.tcl,)
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.stamp flow/scripts/scan_stitch.tcl flow/scripts/top_scan_stitch.tcl,)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call place_recipe,pdcch_top)
@@ -168,16 +168,17 @@ $(eval $(call later_stage,pdcch_top,final,eco,$(FINAL_TARGETS),6_final.odb,extra
 # ROUTED ECO
 # The top's routed database gets a scripted repair of setup and hold on extracted wires, at both corners and with
 # the flow's own constraint settings, and the final stage starts from it.
-ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=12
+ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=12 \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 TOP_SIGNAL_LAYER=M6
 FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl tools/hooks/routed_repair.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
+	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl flow/scripts/top_clock_layers.tcl tools/hooks/routed_repair.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "eco: pdcch_top, log in $(TOP_DIR)/eco.log"
-	@$(ECO_SETTINGS) ECO_THREADS=$(THREADS) DB_IN=$(TOP_DIR)/route.odb DB_OUT=$@.new ECO_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+	@$(ECO_SETTINGS) ECO_THREADS=$(THREADS) DB_IN=$(TOP_DIR)/route.odb DB_OUT=$@.new ECO_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=flow/scripts \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(SLICE_DIR)/views/pdcch_slice_slow.lib" \
 	  ECO_FAST_LIBS="$(call corner_libs,FF) $(SLICE_DIR)/views/pdcch_slice_fast.lib" \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FILL_CELLS)' \

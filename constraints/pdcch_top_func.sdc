@@ -62,11 +62,15 @@ set_false_path -hold -from [get_ports presetn]
 # one that a single-corner analysis picks, and it left input hold misses of up to 8 ps at FF. In the flow only,
 # input hold is therefore judged this much early.
 set port_hold_min [expr {[info exists ::env(FLOW_PORT_HOLD_GUARD)] ? -$::env(FLOW_PORT_HOLD_GUARD) : 0}]
+# The RE inputs' registers hang on gated branches whose routed arrival at FF came up to 40 ps later than the
+# flow's estimate, and the routed ECO found no room beside them for hold cells. Their setup has 180 ps in hand,
+# so the flow judges their hold this much earlier still.
+set re_hold_min [expr {[info exists ::env(FLOW_RE_HOLD_GUARD)] ? -$::env(FLOW_RE_HOLD_GUARD) : $port_hold_min}]
 
 # RE INPUT
 set core_outside [at_mean_arrival clk]
 set_input_delay -max 300 {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
-set_input_delay -min $port_hold_min {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
+set_input_delay -min $re_hold_min {*}$core_outside [get_ports {re*_valid re*_data* re*_last}]
 set_output_delay -max 300 {*}$core_outside [get_ports {re*_ready}]
 set_output_delay -min 0 {*}$core_outside [get_ports {re*_ready}]
 

@@ -10,6 +10,7 @@ export FLOW_SCAN_ENABLE_FREE = 1
 # Input hold is judged this early (ps) in the flow, which repairs both corners in one session. At 30 ps its hold
 # buffers took the beam command's inputs, 130 um of wire from their pins, 53 ps past setup at SS.
 export FLOW_PORT_HOLD_GUARD = 12
+export FLOW_RE_HOLD_GUARD = 30
 
 # LIBRARIES
 # The slices come in as hardened blocks, with an abstract and one timing view a corner.
@@ -31,10 +32,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export TOP_SIGNAL_LAYER = M6
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_layers.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export SCAN_CHAINS = clk 3 32 pclk 1 35
 # Each slice chain (1,568 or 1,569 flops) is carried on through spine flops near its slice, so that it comes out as
@@ -68,6 +71,7 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 # The H-tree's nets keep their layers and matched lengths through both routers.
 export PRE_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/top_clock_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_clock_retrim.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOOL_HOOKS)/top_clock_route.tcl
 # The repair after global routing buffered 14,832 nets into and beside the slices against crosstalk and then
 # overflowed the spine's edges (GRT-0232), so the top's global route keeps the placed and clocked netlist.
