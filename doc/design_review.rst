@@ -157,11 +157,12 @@ their plusargs.
        centre, and the LLR FIFOs hold 8 entries instead of 16.
      - Global route of the top with the channel's congestion (``make
        congestion``): the channel carries 110 nets on 20% of its tracks, and
-       the LLR region no longer overflows. 8 gcells beside the north-west
-       slice remain over capacity by one or two tracks at the register bank's
-       clock roots, so the target of no overflow is open
-       (``signoff/pending``); detailed routing ends with no violation (run
-       record *Top closure*).
+       the LLR region no longer overflows. The 8 gcells at the register
+       bank's clock roots beside the north-west slice went once the pclk tree
+       lost its double spacing (build of b82a407). One gcell at the spine's
+       west edge, 33 um south of the centre, remains over capacity, so the
+       target of no overflow is open (``signoff/pending``); detailed routing
+       ends with no violation (run record *Top closure*).
    * - R2-1
      - History stayed counted when a CORESET moved to another beam on the same
        panel at the same position. The time filter and the CPE then mixed the

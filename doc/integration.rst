@@ -22,8 +22,9 @@ Coordinates are in um from the lower-left corner of each level.
 | ``pdcch_slice`` | 134.784 x 175.230  | M1 to M6       | VDD and VSS, M6   |
 |                 |                    |                | straps            |
 +-----------------+--------------------+----------------+-------------------+
-| ``pdcch_top``   | 324.864 x 367.998  | M1 to M7,      | VDD and VSS, M8   |
-|                 |                    | M8 and M9 for  | and M9 meshes     |
+| ``pdcch_top``   | 324.864 x 367.998  | M1 to M6, M7   | VDD and VSS, M8   |
+|                 |                    | for clocks, M8 | and M9 meshes     |
+|                 |                    | and M9 for     |                   |
 |                 |                    | power          |                   |
 +-----------------+--------------------+----------------+-------------------+
 
@@ -312,8 +313,9 @@ Keep-outs and routing
   spine's west edge. The spine's
   units are held in fences at its north end, centre and south end.
 - The H-tree uses M6 and M7 with double width and spacing, outside the
-  slices. Signal routing at the top uses M2 to M7, and inside the slices M2
-  to M6.
+  slices. Signal routing at the top uses M2 to M6, and M7 carries only the
+  clock trees and the straps, so that the H-tree's legs keep their columns.
+  Inside the slices signals use M2 to M6.
 
 Timing views and corners
 ------------------------
@@ -499,6 +501,17 @@ corner (on the build of 463fe87 the worst differences are 2.663, 2.676 and
 
 Away from the scan inputs, hold constraints agree within 0.005 ps, clock to
 output within 0.6 ps and the minimum period within 0.2 ps at every corner.
+
+On the slice with 2.7 um M5 straps (build of b82a407) the check fails. The
+setup of ``scan_in[0]`` at 20/80 ps differs by 3.912, 3.927 and 3.953 ps at
+SS, TT and FF, over the 3 ps allowed, while hold stays within 0.005 ps, clock
+to output within 0.7 ps and the minimum period within 0.1 ps. The miss is the
+constraint tables' lost slew interaction on that input, as on ``scan_in[1]``
+before, grown past the allowance; why it grew was not traced. It touches
+only the shift mode, in which the slice's worst setup slack is 3.68 ns at SS
+(its whole sign-off run), and the functional mode does not time the scan
+inputs. The tolerance is left as derived, and the failure is listed as a miss
+of ``make handoff``. The abstract and GDS checks pass on this build.
 
 Abstract against the DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~

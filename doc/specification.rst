@@ -454,9 +454,11 @@ their drops add. The slice gets 1.0%, from its M6 pins to any cell. The top gets
 2.0%, from the bumps to the slice pins and to the spine's cells.
 
 The plan's estimate was 80 mW per slice. The slice's whole sign-off run, with
-the workload run's activity, gives 109.7 mW per slice, and the top's whole
-sign-off run gives 455.4 mW for the block, of which 16.5 mW is in the spine
-(both runs are in the run record Whole sign-off runs). The memories count at
+the workload run's activity, gave 109.7 mW per slice on the build of fede2cf
+and gives 111.2 mW on the slice with 2.7 um straps (commit 29de2c5). The top's
+whole sign-off run on the build of fede2cf gave 455.4 mW for the block, of
+which 16.5 mW is in the spine (the runs are in the run record Whole sign-off
+runs). The memories count at
 their estimated 2.0 mW (256x64) and 1.5 mW (64x64) on top of their Liberty
 power, so these figures are estimates too. The block draws about 0.65 A at
 0.7 V over 0.120 |mm2|, near 3.8 W/|mm2|.

@@ -74,6 +74,14 @@ holds, each with the ones before it.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | top slack check      | 89493ba | top    | sign-off    | 0.0     | 0       | +3.6   | -        | -   | -                    |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice, M5 at 2.7 um  | 29de2c5 | slice  | sign-off    | +13.4   | 0       | +0.9   | -        | 0   | 58,887 / 10,302      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, closed flow     | 5cdd992 | top    | eco, GDS    | -13.9   | -0.21   | -25.3  | -        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, RE hold guard 30| b82a407 | top    | eco, GDS    | -9.6    | -0.09   | +5.1   | 1        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top slack check      | b82a407 | top    | sign-off    | -6.7    | -0.03   | +1.9   | -        | -   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -98,7 +106,9 @@ Records
 - *Top closure*: the beam command's registers moved into the spine, the LLR
   output and FIFO depth, the CPE sums and the CPE totals' stage, the routed
   ECO's setup margin, the don't-use fix and the tap spread, with the builds
-  from fede2cf to 89493ba.
+  from fede2cf to 89493ba, and the top rebuilt on the slice with 2.7 um
+  straps (scan quadrants, signals off M7, the pclk tree's spacing, the second
+  trim and the RE inputs' hold guard) up to b82a407.
 - *Slice port budgets from flat timing*: the budgets per interface from two
   rounds of flat timing, and the slice closed to them.
 - *Top static drop*: where the top's drop accrued layer by layer, and the

@@ -347,6 +347,30 @@ so that the top is extracted in each session, two threads a session)::
 - The round trip reads 19 cycles, with the stages given in the CPE round
   trip section above.
 
+On the top rebuilt on the slice with 2.7 um straps
+--------------------------------------------------
+
+The same targets on the build of commit b82a407 (``make analysis`` with
+``ANALYSIS_TOP_SPEF`` empty, four threads), where the H-tree's legs keep
+their M7 columns (run record *Top closure*)::
+
+    tap_spread_ps_ocv 6.0 (SS)      tap_spread_ps_nominal 5.7 (SS)
+    levels_insertion_ps_ocv 401.8 452.8
+    levels_skew_ps_ocv 51.0         slice_skew_ps 35.3
+    ocv_gap_tap_north_west_ps 12.2  ocv_gap_spine_north_west_ps 43.9
+    hold_u_slice1_slice_to_spine_ps 43.7 (FF)
+    hold_u_slice0_spine_to_slice_ps 43.6 (FF)
+    cycles 19                       stage_cycle_9_iteration_2_setup_ps -2.2
+
+- The taps spread by 6.0 ps at SS and 5.0 ps at FF, and the OCV gaps shrank
+  to 11.6 to 12.2 ps at the taps and 43.9 to 46.6 ps at the spine's
+  registers, since the legs no longer take detours.
+- Hold at FF leaves at least 43.6 ps on every path between the slices and
+  the spine in either direction.
+- The round trip still takes 19 cycles. Its worst stage is the CORDIC's z
+  adder in iteration 2, at -2.2 ps in the session's own extraction; the
+  sign-off command's timing meets it.
+
 Not checked
 -----------
 

@@ -129,3 +129,42 @@ The slack figures here and the flow's own report differ (setup -33.2 against
 -49.0 ps at SS): sign-off times the slices by their Liberty views and reads
 its own extraction.
 
+
+Runs after the closure
+----------------------
+
+The slice was rebuilt with its M5 straps at 2.7 um (commit 5cdd992), because
+its drop had grown to 1.083% once its repairs used the stronger cells. Its
+first whole run (``-j 6``, 30 min) failed only ir, and only because the two
+pending rows for the drop had nothing left under them. With the rows gone,
+the second run (commit 3e4e794, 30 min, ``--record``) passed::
+
+    PASS  slack        36 of 36 items passed, 1024 s
+    PASS  coverage     3 of 3 items passed, 963 s
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed, 1621 s
+    PASS  mutants      2 of 2 items passed, 1791 s
+    SIGNOFF PASS pdcch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
++----------------------------------+-------------------------------+
+| Figure                           | Slice, 2.7 um straps          |
++==================================+===============================+
+| Setup slack, SS (func)           | +13.4 ps                      |
++----------------------------------+-------------------------------+
+| Hold slack, FF (func)            | +0.9 ps                       |
++----------------------------------+-------------------------------+
+| Clock skew, port-register skew   | 32.5 ps, 13.2 ps              |
++----------------------------------+-------------------------------+
+| Utilization                      | 69.9%                         |
++----------------------------------+-------------------------------+
+| Power (workload)                 | 111.2 mW                      |
++----------------------------------+-------------------------------+
+| Static IR drop                   | 0.960% (6.7 mV), VSS          |
++----------------------------------+-------------------------------+
+| Lines, branches covered          | 99.9%, 99.1%                  |
++----------------------------------+-------------------------------+
+| Mutants caught                   | 86.7%, 85.0%                  |
++----------------------------------+-------------------------------+
+
+The slice's hold at FF is thin (+0.9 ps). The flat timing of the top on this
+slice still leaves at least 43.7 ps on every slice-spine path at FF.

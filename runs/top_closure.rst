@@ -6,7 +6,10 @@ clocks and ir. We took the misses class by class, each from its report lines
 to a cause, and judged each fix on a full build of both levels. The builds
 below ran with 6 to 10 threads from the commits named, each with the fixes of
 the rows above it. The build of 463fe87, with its ECO and final stages rerun
-at 89493ba, is the one that the pending list and the README quote.
+at 89493ba, closed the top on the slice of that time. The slice then needed
+denser straps for its drop, and the top rebuilt on it (section The top on the
+slice with 2.7 um straps) is the build of b82a407, which the pending list and
+the README quote.
 
 +-----------------------+---------+-----------+-----------+------------+----------+----------------+
 | Build                 | Commit  | Route WNS | Route TNS | After ECO  | Hold FF  | Tap spread SS  |
@@ -152,7 +155,102 @@ matching their lengths) did not keep them straight. On the build of 463fe87
 the spread is 8.3 ps (8.6 ps after the ECO rerun), with the north-west, south-
 west and south-east legs 135, 115 and 127 um long against 97 um straight, so
 the target is met by the balance of the detours and not by their absence.
-Keeping the legs out of the mouth's nets is the next step.
+Since the top's signals keep off M7 and the pclk tree lost its double spacing
+(next section), the legs keep their columns, and the taps are 1.3 to 6.0 ps
+apart at SS on the builds that followed.
+
+The top on the slice with 2.7 um straps
+---------------------------------------
+
+The slice's drop needed its M5 straps at 2.7 um. The top rebuilt on that slice
+with the flow of the closed build missed hold at FF by 25.3 ps, and its ECO
+could not mend it. The slice's views moved by only a few picoseconds, so the
+miss showed how narrowly the top had closed before. We read the failing paths
+of that build and of each rebuild below, found four causes, and fixed each in
+the flow. The builds ran from floorplan to GDS on the slice of commit 5cdd992,
+each with the changes of the rows above it:
+
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| Build                         | Setup SS after | Hold FF after  | Tap spread SS | Sign-off ``--only slack``    |
+|                               | ECO (ps)       | ECO (ps)       | (ps)          |                              |
++===============================+================+================+===============+==============================+
+| closed flow, new slice        | -13.9          | -25.3          | 11.1          | -                            |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| scan quadrants kept           | -0.0           | -23.7          | 9.1           | -                            |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| signals off M7, synchronizers | -14.3          | -18.7          | 1.3           | -                            |
+| on one tap                    |                |                |               |                              |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| pclk tree without double      | -25.0          | -21.7          | 4.3           | -                            |
+| spacing                       |                |                |               |                              |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| second trim on global routes  | -25.5          | -18.1          | 3.5           | -                            |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| RE hold 45 ps early, hold     | -10.5          | +7.7           | 3.7           | setup -10.7 ps (181 ends, RE |
+| margin 20 ps                  |                |                |               | inputs), hold met            |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| RE hold 25 ps early           | -27.6          | +8.7           | 4.4           | setup -19.7 ps (81 ends,     |
+|                               |                |                |               | beam and RE inputs), hold met|
++-------------------------------+----------------+----------------+---------------+------------------------------+
+| RE hold 30 ps early, hold     | -9.6           | +5.1           | 6.0           | setup -6.7 ps (11 ends, in   |
+| margin 10 ps (b82a407)        |                |                |               | the loops), hold +1.9 ps     |
++-------------------------------+----------------+----------------+---------------+------------------------------+
+
+The first three columns come from the flow's report sessions, one corner a
+session, on the ECO's database; the last from the sign-off command. The
+report sessions read the CORDIC's z adder 12 to 17 ps worse than sign-off,
+which is why their setup figures run below the sign-off ones.
+
+- Scan chains between two taps. Stitching groups the ungated registers by
+  quadrant after global placement, and the H-tree hangs them on a tap by
+  quadrant after detailed placement. A register that placement moved across
+  the centre line sat on another tap than its chain neighbours, with no
+  lockup latch between them. Of 166 hold misses at FF, 24 were such shifts,
+  54 ps of skew apart at worst. Stitching now records each register's
+  quadrant in the database, and the tree keeps to it (24 such misses to 1).
+  The stages of a synchronizer, which are not scanned, go on one tap: the
+  beam command's reset synchronizer had its fourth and fifth stages on two
+  taps (-23.7 ps).
+- Legs off their columns. Global routing spread each H-tree leg over up to
+  eight M7 columns, up to 20 um from its own, round the spine's signals on
+  M7. We tried global routes alone on one clocked database. A capacity cut of
+  0.6 or of nothing along the legs' columns, and dropping the legs' length
+  bound, changed nothing. With signals kept to M2 to M6 three legs took one
+  column each, with no more overflow than before (3 gcell edges over by 4
+  tracks, against 3 by 3). The north-west leg still wandered among the
+  register bank's pclk clock nets, which the tree builder routes on M6 and
+  M7 at double spacing. Without that rule on the pclk tree (10 ns) it kept to
+  two columns, and the global route had 4 edges over by 4 tracks. Moving the
+  pclk tree down to M2 to M6 instead left 215 edges over. The routed taps are
+  now 1.3 to 6.0 ps apart at SS.
+- Groups trimmed on estimates. The spine's clock groups are trimmed after the
+  tree on wires estimated from placement, and they moved up to 40 ps apart
+  once routed. They are now trimmed again on the global routes, where delay
+  cells come out of late groups: 22 to 26 cells a build, and group means
+  from 402 to 436 ps to 395 to 420 ps at SS in the global route. Detailed
+  routing still spreads them by about 20 ps.
+- No room for hold cells. The ECO left hold misses on the RE inputs and in
+  the register bank (-18 ps) with "no room was found in the rows for more
+  hold cells". The RE inputs' registers hang on gated branches that arrive
+  up to 40 ps late at FF against the port budgets' reference register. The
+  repair after the tree now judges their hold 30 ps early (the flow only, not
+  sign-off), so that their hold cells go in while there is room. The window
+  is narrow: the setup of the same inputs at SS, against a capture clock 5%
+  early on a branch it shares with nothing, lost 10 to 20 ps when the guard
+  was 45 ps and the hold margin 20 ps.
+
+On the last build the sign-off command's slack check passes hold in every
+mode and corner (+1.9 ps at FF) and misses setup at SS by 6.7 ps on 11
+endpoints, from the loops' Doppler reports on the south-west tap to the
+accumulators on the south-east one::
+
+    FAIL  slack  setup/func/SS: -0.006706 ns, u_spine.u_loops.report_doppler[1][1]$_DFF_P_/QN to
+                 u_spine.u_loops.g_accumulate[6].added_q[34]$_DFF_P_/D; 11 of 17735 endpoints miss, by 0.03135 ns in all
+
+Two more ECO rounds gained nothing (the fourth was undone), and a setup
+margin of 25 ps or a hold margin of 2 ps ended at -12.5 ps in the ECO's view
+against -9.6 ps. The miss is listed as pending. A remedy not yet tried is to
+hang the loops' report and accumulator registers on one tap.
 
 What was not checked
 --------------------
