@@ -93,6 +93,14 @@ tracks.
 .. image:: ../doc/images/congestion_grt_463fe87.png
    :width: 45%
 
+On the build of b82a407, where the pclk tree has no double spacing and the
+signals keep off M7, the same target leaves one gcell over capacity, at the
+spine's west edge 33 um south of the centre, and the flow's own global route
+3 gcell edges over by 4 tracks:
+
+.. image:: ../doc/images/congestion_grt_b82a407.png
+   :width: 45%
+
 CPE sums
 --------
 
