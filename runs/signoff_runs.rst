@@ -168,3 +168,44 @@ the second run (commit 3e4e794, 30 min, ``--record``) passed::
 
 The slice's hold at FF is thin (+0.9 ps). The flat timing of the top on this
 slice still leaves at least 43.7 ps on every slice-spine path at FF.
+
+The top's second whole run (commit b82a407, ``-j 6``, 137 min, ``--record``)
+was on the top rebuilt on that slice (run record *Top closure*), with the
+slice's run above. It ended open, with every other check passed::
+
+    PASS  crossings    10 of 10 items passed, 225 s
+    OPEN  slack        44 of 45 items passed, 430 s
+            fail setup/func/SS: -0.006706 ns (at least 0), u_spine.u_loops.report_doppler[1][1]$_DFF_P_/QN
+                 to u_spine.u_loops.g_accumulate[6].added_q[34]$_DFF_P_/D; 11 of 17735 endpoints miss,
+                 by 0.03135 ns in all [open: ...]
+    PASS  clocks       16 of 16 items passed, 2126 s
+    PASS  power        4 of 4 items passed, 2722 s
+    PASS  ir           2 of 2 items passed, 3178 s
+    PASS  gatesim      24 of 24 items passed, 3465 s
+    PASS  mutants      2 of 2 items passed, 6392 s
+    PASS  drc          3 of 3 items passed, 8193 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN pdcch_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
++----------------------------------+-------------------------------+
+| Figure                           | Top                           |
++==================================+===============================+
+| Setup slack, SS (func)           | -6.7 ps, 11 endpoints         |
++----------------------------------+-------------------------------+
+| Hold slack, FF (func)            | +1.9 ps                       |
++----------------------------------+-------------------------------+
+| Port-register skew, func SS      | 18.3 ps (limit 33.9 ps)       |
++----------------------------------+-------------------------------+
+| Power (workload, whole block)    | 461.8 mW                      |
++----------------------------------+-------------------------------+
+| Static IR drop                   | 1.096% (7.67 mV), VSS         |
++----------------------------------+-------------------------------+
+| Lines, branches covered          | 99.8%, 99.0%                  |
++----------------------------------+-------------------------------+
+| Mutants caught                   | 90.0%, 85.0%                  |
++----------------------------------+-------------------------------+
+| Cells, all levels                | 285,615                       |
++----------------------------------+-------------------------------+
+
+The project's own drop split on these two runs gives 0.960% for the slice,
+1.096% for the top and 2.056% in all, against 1.0%, 2.0% and 3.0%.

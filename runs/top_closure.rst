@@ -263,16 +263,12 @@ hang the loops' report and accumulator registers on one tap.
 What was not checked
 --------------------
 
-The builds were judged on the flow's reports; the sign-off command's own
-figures were taken on the last two builds only, with ``--only``. No whole run
-of either level was made after the changes. The slice's whole run on the
-build of 463fe87 (stopped after its ir check) failed only ir: 1.083% on VDD
-and 1.071% on VSS against 1.0%, since its repairs now use the stronger cells;
-its slack, equivalence, LVS, gate-level simulation and the rest that had run
-passed. A trial with the slice's M5 straps at 2.7 um in place of 5.4 um passed
-the slice's ir and slack checks (``--only ir,slack``), but the top rebuilt on
-that slice ended its ECO with hold at -34.5 ps, between neighbouring spine
-registers, and the taps 11.1 ps apart, so the change was not taken::
-
-    Routed: setup slack -26.139, total -249.644, hold slack -34.533, pins at or over limits 178.
-    Round 2 kept: setup slack 0.000, total 0.000, hold slack -34.519, pins at or over limits 1.
+The builds were judged on the flow's reports, and the sign-off command's
+slack check (``--only``) was taken on the last three of the table above. The
+top's whole run was made once, on the build of b82a407, and ended open on
+the setup miss alone (run record *Whole sign-off runs*). The two ECO trials
+with other margins and the one with more rounds were judged on the ECO's own
+figures only. The loops' registers were not moved onto one tap. The routed
+taps and groups were not balanced after detailed routing, where they still
+spread by about 20 ps. The causes of the one gcell left over capacity were
+not read.
