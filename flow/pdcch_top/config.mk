@@ -45,6 +45,10 @@ export SCAN_CHAINS = clk 3 32 pclk 1 35
 export SCAN_BLOCK_CHAIN_FLOPS = 1569
 export SCAN_EXCLUDE = sync
 export SCAN_ORDER = clock_group
+# The loops' reports and accumulators fill the south of the centre fence on both sides of the trunk. On two taps,
+# their paths kept only the clock's common path down to the crossing, and missed setup at SS by up to 9.6 ps with
+# 12.7 ps of reconvergence credit, against 47.7 ps on one tap. Their ungated flops go on one tap.
+export SCAN_UNIT_QUADRANTS = u_spine[.]u_loops[.](report_|g_accumulate)
 
 # CLOCK TREE
 # The H-tree is built by script: trunk, crossing and legs on M6 and M7 at double width and spacing, and a tap beside

@@ -284,9 +284,44 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
   }
   set members [lsort -integer -decreasing -index 2 [dict get $flops $clock]]
   if {$scan_order eq "clock_group"} {
+    # UNIT QUADRANTS
+    # SCAN_UNIT_QUADRANTS names units (regular expressions on instance names) whose ungated flops all go to one
+    # quadrant, the one that holds their mean place, and so to one tap of the top's H-tree. A unit whose fence
+    # straddles the die's centre lines otherwise has paths between its own flops on different taps, where the
+    # clock's whole path below the crossing is on-chip variation that no common path removes.
+    set unit_quadrant [dict create]
+    if {[info exists ::env(SCAN_UNIT_QUADRANTS)]} {
+      foreach pattern $::env(SCAN_UNIT_QUADRANTS) {
+        set matched {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $members {
+          if {![regexp $pattern [[lindex $flop 0] getName]] ||
+              [lindex [clock_group $flop $die_centre_x $die_centre_y] 2] ne "ungated"} {
+            continue
+          }
+          lappend matched [lindex $flop 0]
+          set sum_x [expr {$sum_x + [lindex $flop 1]}]
+          set sum_y [expr {$sum_y + [lindex $flop 2]}]
+        }
+        if {![llength $matched]} {
+          continue
+        }
+        set mean_x [expr {$sum_x / [llength $matched]}]
+        set mean_y [expr {$sum_y / [llength $matched]}]
+        set quadrant [list [expr {$mean_y > $die_centre_y ? "north" : "south"}] [expr {$mean_x < $die_centre_x ? "west" : "east"}]]
+        foreach inst $matched {
+          dict set unit_quadrant $inst $quadrant
+        }
+        puts "scan stitching: [llength $matched] ungated $clock flops of $pattern go to the [join $quadrant _] quadrant"
+      }
+    }
     set groups {}
     foreach flop $members {
       lassign [clock_group $flop $die_centre_x $die_centre_y] half side name y
+      if {$name eq "ungated" && [dict exists $unit_quadrant [lindex $flop 0]]} {
+        lassign [dict get $unit_quadrant [lindex $flop 0]] half side
+      }
       dict lappend groups [list $half $side $name] $flop
       dict set group_y [list $half $side $name] $y
       dict set ::flop_groups [lindex $flop 0] [list $half $side $name]
