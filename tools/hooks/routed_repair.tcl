@@ -7,3 +7,5 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_M
   -hold_args [list -setup_margin $::env(ECO_SETUP_MARGIN)] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter 32]
+# The repair leaves its working parasitics in the session; the steps after it time on a full extraction.
+extract_parasitics -for_timing -ext_model_file $rules
