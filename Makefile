@@ -168,13 +168,13 @@ $(eval $(call later_stage,pdcch_top,final,eco,$(FINAL_TARGETS),6_final.odb,extra
 # ROUTED ECO
 # The top's routed database gets a scripted repair of setup and hold on extracted wires, at both corners and with
 # the flow's own constraint settings, and the final stage starts from it.
-ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=12 \
+ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_VT_SETUP_MARGIN=5 FLOW_SCAN_ENABLE_FREE=1 FLOW_PORT_HOLD_GUARD=12 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 TOP_SIGNAL_LAYER=M6
 FILL_CELLS = $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl flow/scripts/top_clock_layers.tcl tools/hooks/routed_repair.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
+	$(call stamp,$(TOP_DIR)/route.odb flow/scripts/top_eco.tcl flow/scripts/top_eco_vt.tcl flow/scripts/top_clock_layers.tcl tools/hooks/routed_repair.tcl $(TOP_SDC),$(ECO_SETTINGS) $(FLOW_DONT_USE))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "eco: pdcch_top, log in $(TOP_DIR)/eco.log"

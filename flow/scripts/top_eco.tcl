@@ -1,6 +1,7 @@
 # ROUTED ECO
 # The top's setup and hold are repaired on extracted wires of the routed database, with both corners loaded,
-# and fill is put back around the new cells. Clock and tree buffers stay as they are.
+# and fill is put back around the new cells. Ends that still miss then get faster cells of the same footprint.
+# Clock and tree buffers stay as they are.
 set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
 foreach corner {slow fast} {
@@ -24,6 +25,7 @@ remove_fillers
 
 # REPAIR
 source $::env(TOOL_HOOKS)/routed_repair.tcl
+source $::env(FLOW_SCRIPTS)/top_eco_vt.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect
