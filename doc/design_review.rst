@@ -159,10 +159,13 @@ their plusargs.
        congestion``): the channel carries 110 nets on 20% of its tracks, and
        the LLR region no longer overflows. The 8 gcells at the register
        bank's clock roots beside the north-west slice went once the pclk tree
-       lost its double spacing (build of b82a407). One gcell at the spine's
-       west edge, 33 um south of the centre, remains over capacity, so the
-       target of no overflow is open (``signoff/pending``); detailed routing
-       ends with no violation (run record *Top closure*).
+       lost its double spacing (build of b82a407, which left one gcell at
+       the spine's west edge). On the build of df83d9d, with the loops'
+       registers on one tap, three gcells stand over capacity on M3 by at
+       most one track: two at the centre fence's west edge and one on the
+       south-east H-tree leg. The target of no overflow is open
+       (``signoff/pending``); detailed routing ends with no violation (run
+       record *Top closure*).
    * - R2-1
      - History stayed counted when a CORESET moved to another beam on the same
        panel at the same position. The time filter and the CPE then mixed the

@@ -511,7 +511,9 @@ before, grown past the allowance; why it grew was not traced. It touches
 only the shift mode, in which the slice's worst setup slack is 3.68 ns at SS
 (its whole sign-off run), and the functional mode does not time the scan
 inputs. The tolerance is left as derived, and the failure is listed as a miss
-of ``make handoff``. The abstract and GDS checks pass on this build.
+of ``make handoff``. The abstract and GDS checks pass on this build. The slice of
+the release build (df83d9d) is byte for byte the same, and ``make handoff``
+was not run again on that build.
 
 Abstract against the DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,6 +82,14 @@ holds, each with the ones before it.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | top slack check      | b82a407 | top    | sign-off    | -6.7    | -0.03   | +1.9   | -        | -   | -                    |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, loops on one tap| e4b3ea7 | top    | eco, GDS    | -1.1    | -0.001  | +0.3   | 3        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top slack check      | e4b3ea7 | top    | sign-off    | -0.1    | -0.0001 | +0.9   | -        | -   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, threshold swap  | df83d9d | top    | eco, GDS    | -0.0    | 0       | +0.3   | 3        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top whole run        | df83d9d | top    | sign-off    | 0.0     | 0       | +0.9   | -        | 0   | - / 11,050           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -108,7 +116,8 @@ Records
   ECO's setup margin, the don't-use fix and the tap spread, with the builds
   from fede2cf to 89493ba, and the top rebuilt on the slice with 2.7 um
   straps (scan quadrants, signals off M7, the pclk tree's spacing, the second
-  trim and the RE inputs' hold guard) up to b82a407.
+  trim and the RE inputs' hold guard) up to b82a407, and the loops on one tap
+  and the ECO's threshold swap that closed it at df83d9d.
 - *Slice port budgets from flat timing*: the budgets per interface from two
   rounds of flat timing, and the slice closed to them.
 - *Top static drop*: where the top's drop accrued layer by layer, and the

@@ -16,17 +16,17 @@ pdcch_slice,timed_endpoints,52886
 pdcch_slice,wire_length_um,315718
 pdcch_top,bench_lanes,2
 pdcch_top,bench_symbol_cycles,4067
-pdcch_top,cell_area_um2,11020.7
+pdcch_top,cell_area_um2,11050.5
 pdcch_top,core_area_um2,119465
 pdcch_top,die_area_um2,119549
 pdcch_top,excepted_endpoints,21736
 pdcch_top,exceptions,19
-pdcch_top,hold_slack_ns,0.001917
+pdcch_top,hold_slack_ns,0.000941
 pdcch_top,max_delays_ns,10.678
 pdcch_top,period_ns,0.678
-pdcch_top,power_mw,461.796
-pdcch_top,setup_slack_ns,-0.006706
+pdcch_top,power_mw,462.007
+pdcch_top,setup_slack_ns,0
 pdcch_top,symbol_cycles_at_four_lanes,2033.5
 pdcch_top,synth_cells,51395
 pdcch_top,timed_endpoints,52484
-pdcch_top,wire_length_um,623365
+pdcch_top,wire_length_um,624451

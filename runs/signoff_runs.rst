@@ -209,3 +209,77 @@ slice's run above. It ended open, with every other check passed::
 
 The project's own drop split on these two runs gives 0.960% for the slice,
 1.096% for the top and 2.056% in all, against 1.0%, 2.0% and 3.0%.
+
+The runs of release 1.0
+-----------------------
+
+The top was rebuilt with the loops' reports and accumulators on one tap and
+the ECO's threshold swap (run record *Top closure*, commits e4b3ea7 and
+df83d9d); the slice is unchanged, its final DEF byte for byte that of the
+build of b82a407. The runs below were made on that build, on a machine with
+15 cores, with the command's default thread count, one at a time.
+
+The slice's run with ``--release`` (12 min) compared its figures with the
+record of its earlier run and passed every bar::
+
+    PASS  slack        36 of 36 items passed, 139 s
+    PASS  ir           2 of 2 items passed, 728 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdcch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first whole run on this build (28 min) passed every check but
+levels, which found no run of the slice's own on this machine to judge the
+slice's GDS (``no run of its own has judged this GDS``); its figures were not
+kept. After the slice's run above, the top's second whole run (commit
+df83d9d, 26 min, ``--record``) passed::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed, 804 s
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  mutants      2 of 2 items passed, 1082 s
+    PASS  drc          3 of 3 items passed, 1554 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS pdcch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
++----------------------------------+-------------------------------+
+| Figure                           | Top                           |
++==================================+===============================+
+| Setup slack, SS (func)           | 0.0 ps: no endpoint misses;   |
+|                                  | the worst ends are the lockup |
+|                                  | latches after the slices'     |
+|                                  | scan outputs, which borrow    |
++----------------------------------+-------------------------------+
+| Setup slack, SS (shift)          | +865 ps                       |
++----------------------------------+-------------------------------+
+| Hold slack, FF (both modes)      | +0.9 ps                       |
++----------------------------------+-------------------------------+
+| Port-register skew, func SS      | 15.0 ps (limit 33.9 ps)       |
++----------------------------------+-------------------------------+
+| Power (workload, whole block)    | 462.0 mW                      |
++----------------------------------+-------------------------------+
+| Static IR drop                   | 1.096% (7.68 mV), VSS         |
++----------------------------------+-------------------------------+
+| Lines, branches covered          | 99.8%, 99.0%                  |
++----------------------------------+-------------------------------+
+| Mutants caught                   | 90.0%, 85.0%                  |
++----------------------------------+-------------------------------+
+| Cells, all levels                | 285,615                       |
++----------------------------------+-------------------------------+
+
+The top's run with ``--release`` (29 min), after the recorded run above,
+compared its figures with that record and passed every bar::
+
+    PASS  slack        45 of 45 items passed, 213 s
+    PASS  drc          3 of 3 items passed, 1751 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdcch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own drop split on the two release runs gives 0.960% for the
+slice, 1.096% for the top and 2.056% in all (``make ir-split``), against
+1.0%, 2.0% and 3.0%.
+
+These runs judged the build in this machine's build folder, made from the
+commits named; they were not made by ``make signoff`` from a clean checkout.
+A clean clone's CI run rebuilds both levels, and the README's CI paragraph
+says whether its final DEFs were those judged here.

@@ -257,18 +257,80 @@ accumulators on the south-east one::
 
 Two more ECO rounds gained nothing (the fourth was undone), and a setup
 margin of 25 ps or a hold margin of 2 ps ended at -12.5 ps in the ECO's view
-against -9.6 ps. The miss is listed as pending. A remedy not yet tried is to
-hang the loops' report and accumulator registers on one tap.
+against -9.6 ps.
+
+The loops on one tap
+--------------------
+
+The loops' reports and accumulators fill the south of the centre fence on
+both sides of the trunk. Read in a timing session on the ECO's database of
+b82a407 (SS, the flow's final parasitics), the worst path ran from a report
+register on the south-west tap to an accumulator register on the south-east
+tap. Both clocks share the tree only down to the crossing buffer, so the
+path got 12.7 ps of reconvergence credit; a path between the same kinds of
+register on one tap got 47.7 ps. Of the 27 ends under 0 ps in that session,
+20 were such report-to-accumulator paths across the two south taps, and 5
+ran between the same registers on one tap::
+
+    -9.6  tap:south_west -> tap:south_east  report_doppler[1][1] -> g_accumulate[6].added_q[34]
+    -6.3  tap:south_west -> tap:south_west  report_doppler[1][1] -> g_accumulate[0].added_q[34]
+
+Scan stitching now puts every ungated flop of a unit named in
+``SCAN_UNIT_QUADRANTS`` in the quadrant of the unit's mean place, and the
+tree hangs it on that quadrant's tap; a chain still changes taps only at a
+lockup latch. For the top the list names the loops' reports and
+accumulators: 872 flops go to the south-west tap. The top was rebuilt from
+its floorplan (commit e4b3ea7):
+
++--------------------------------+------------+-----------+--------------+----------------------------------+
+| Build                          | Route WNS  | After ECO | Hold FF      | Sign-off ``--only slack``        |
+|                                | (ps, SS)   | (ps, SS)  | after ECO    |                                  |
++================================+============+===========+==============+==================================+
+| b82a407                        | -          | -9.6      | +5.1         | setup -6.7 ps on 11 ends, hold   |
+|                                |            |           |              | +1.9 ps                          |
++--------------------------------+------------+-----------+--------------+----------------------------------+
+| loops on one tap (e4b3ea7)     | -30.5      | -1.1      | +0.3         | setup -0.12 ps on 1 end, hold    |
+|                                |            |           |              | +0.94 ps                         |
++--------------------------------+------------+-----------+--------------+----------------------------------+
+| threshold swap (df83d9d)       | -30.5      | -0.0      | +0.3         | setup met, hold +0.94 ps         |
++--------------------------------+------------+-----------+--------------+----------------------------------+
+
+The one end left ran from the loops' ``read_select[5]`` (south-east tap)
+into ``g_accumulate[5].sum[35]`` behind its clock gate on the south-east leg.
+Its worst path had 61.5 ps of clock skew against it, 419 ps of logic and
+45 ps of wire, and every cell on it but the capturing register was already
+LVT. Two tries on the ECO did not reach it. With ``-more_rounds`` the repair
+ended where it had (-1.14 ps, hold -0.89 ps in its view); with the area
+priced lower (the repair had said that a step cost 2.4% of area for 1% of
+the period) its second round lost hold and was undone, and it ended at
+-9.6 ps. Both were taken back.
+
+The ECO now ends with a threshold swap (``flow/scripts/top_eco_vt.tcl``):
+each end under 5 ps at SS gets the RVT cells of its worst path, the
+capturing register's too, swapped for the LVT cells of the same footprint,
+which need no new wires. A swap is taken back if its end's setup does not
+gain, or if the hold of the paths through the swapped cells at FF falls
+below both the hold margin and what it was. On the build of df83d9d::
+
+    threshold swap: u_spine.u_loops.g_accumulate[5].sum[35]$_SDFF_PP0_/D, 1 cells, setup -1.07 to 8.34 ps, hold there 24.72 to 22.58 ps, kept
+    threshold swap: 7 cells swapped, 0 ends taken back
+
+Its sign-off slack check passes every item (setup met at SS in both modes,
+hold +0.94 ps at FF), and electrical passes. The flow's figures of that
+build: tap spread 3.2 ps at SS, insertion 399 to 450 ps over both levels,
+skew 50.6 ps, hold buffers 3.29% of the cell area, no SLVT cell (``make
+targets-top STAGE=final``). Flat timing (``make flat-timing``) passes in
+both modes: setup met at SS everywhere, hold at FF met everywhere and by
+45 ps on the slice-spine paths.
 
 What was not checked
 --------------------
 
 The builds were judged on the flow's reports, and the sign-off command's
-slack check (``--only``) was taken on the last three of the table above. The
-top's whole run was made once, on the build of b82a407, and ended open on
-the setup miss alone (run record *Whole sign-off runs*). The two ECO trials
-with other margins and the one with more rounds were judged on the ECO's own
-figures only. The loops' registers were not moved onto one tap. The routed
-taps and groups were not balanced after detailed routing, where they still
-spread by about 20 ps. The causes of the one gcell left over capacity were
-not read.
+slack check (``--only``) was taken on the last three of the first table, the
+build of b82a407 and the two of the table above. The two ECO trials of
+b82a407 with other margins and the one with more rounds, and the two ECO
+trials of e4b3ea7, were judged on the ECO's own figures only. The routed
+taps and groups were not balanced after detailed routing, where the spine's
+groups spread from 416 to 449 ps at SS on the build of e4b3ea7. The three
+gcells over capacity on that build were located but not mended.
