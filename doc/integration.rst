@@ -511,9 +511,11 @@ before, grown past the allowance; why it grew was not traced. It touches
 only the shift mode, in which the slice's worst setup slack is 3.68 ns at SS
 (its whole sign-off run), and the functional mode does not time the scan
 inputs. The tolerance is left as derived, and the failure is listed as a miss
-of ``make handoff``. The abstract and GDS checks pass on this build. The slice of
-the release build (df83d9d) is byte for byte the same, and ``make handoff``
-was not run again on that build.
+of ``make handoff``. The abstract and GDS checks pass on this build. On the release
+build (df83d9d), whose slice is byte for byte the same, ``make -k handoff``
+wrote every view of both levels and gave the same three figures; its
+abstract and GDS checks pass, and the manifest, which follows the checks, was
+not written.
 
 Abstract against the DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~
