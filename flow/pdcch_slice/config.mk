@@ -31,7 +31,9 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.75
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_global_place.tcl
+# Each data input drives one buffer of this cell at its pin.
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export SCAN_CHAINS = clk 8 0
 export SCAN_EXCLUDE = sync
