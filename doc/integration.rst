@@ -478,44 +478,49 @@ The tolerance covers what the model's format loses:
 - Its clock-to-output arcs lie up to 0.6 ps from the timer on its grid, and
   linear interpolation in load adds up to 0.3 ps at 4 fF.
 - Its constraint tables are the sum of a clock-slew term and a data-slew
-  term. The interaction between the two slews is lost, which costs up to
-  1.9 ps on the scan inputs at 20/80 ps.
+  term. On an input whose first cell stands far from its pin, the data-slew
+  term also misses the timer's: before every data input got a buffer at its
+  pin, the first scan input (12.8 fF of wire to a hold buffer 115 um away)
+  was 1.9 ps off at 20/20 ps and 3.9 ps at 20/80 ps, and the inputs with 7 to
+  9 fF of wire up to 1.7 ps.
 
-We allow 3 ps, just above their sum of about 2.5 ps. The top's routed ECO
-keeps 5 ps of hold margin, so a model error under 3 ps cannot by itself turn a
+We allow 3 ps, derived when the worst constraint error on the scan inputs
+was 1.9 ps, just above the sum of about 2.5 ps. The top's routed ECO keeps
+5 ps of hold margin, so a model error under 3 ps cannot by itself turn a
 repaired top-level hold path into a miss.
 
-Results on the slice database of the build of commit fede2cf, 11,444 figures a
-corner (on the build of 463fe87 the worst differences are 2.663, 2.676 and
-2.692 ps at SS, TT and FF, and the abstract and GDS checks pass):
+The slice now puts a buffer at the pin of every data input
+(``flow/scripts/slice_port_buffers.tcl``): the stock flow buffers the ports
+before global placement, which then moves those buffers toward their loads,
+and the scan inputs are stitched after it with no buffer. After stitching,
+each port buffer goes back to its pin and each scan input gets one; detailed
+placement legalises them. Results on the slice database of the build of
+commit 28c0d12, 11,444 figures a corner (``make check-handoff-liberty``):
 
 +---------+---------------------+--------------------------------------------+
 | Corner  | Worst difference    | Where                                      |
 +=========+=====================+============================================+
-| SS      | 1.889 ps            | setup of ``scan_in[1]`` fall, 20/80 ps     |
+| SS      | 0.673 ps            | clock to output of ``cpe_sum[38]`` fall,   |
+|         |                     | late, 0/0 ps                               |
 +---------+---------------------+--------------------------------------------+
-| TT      | 1.904 ps            | setup of ``scan_in[1]`` fall, 20/80 ps     |
+| TT      | 0.581 ps            | clock to output of ``cpe_sum[125]`` fall,  |
+|         |                     | late, 0/0 ps                               |
 +---------+---------------------+--------------------------------------------+
-| FF      | 1.921 ps            | setup of ``scan_in[1]`` rise, 20/80 ps     |
+| FF      | 0.282 ps            | clock to output of ``cpe_sum[152]`` fall,  |
+|         |                     | late, 10/40 ps                             |
 +---------+---------------------+--------------------------------------------+
 
-Away from the scan inputs, hold constraints agree within 0.005 ps, clock to
-output within 0.6 ps and the minimum period within 0.2 ps at every corner.
+Setup constraints now agree within 0.1 ps and hold constraints within
+0.005 ps at every corner, and the minimum period within 0.04 ps.
 
-On the slice with 2.7 um M5 straps (build of b82a407) the check fails. The
-setup of ``scan_in[0]`` at 20/80 ps differs by 3.912, 3.927 and 3.953 ps at
-SS, TT and FF, over the 3 ps allowed, while hold stays within 0.005 ps, clock
-to output within 0.7 ps and the minimum period within 0.1 ps. The miss is the
-constraint tables' lost slew interaction on that input, as on ``scan_in[1]``
-before, grown past the allowance; why it grew was not traced. It touches
-only the shift mode, in which the slice's worst setup slack is 3.68 ns at SS
-(its whole sign-off run), and the functional mode does not time the scan
-inputs. The tolerance is left as derived, and the failure is listed as a miss
-of ``make handoff``. The abstract and GDS checks pass on this build. On the release
-build (df83d9d), whose slice is byte for byte the same, ``make -k handoff``
-wrote every view of both levels and gave the same three figures; its
-abstract and GDS checks pass, and the manifest, which follows the checks, was
-not written.
+Earlier builds: on the slice database of fede2cf the worst differences were
+1.889, 1.904 and 1.921 ps (setup of ``scan_in[1]`` at 20/80 ps), and on
+463fe87 2.663, 2.676 and 2.692 ps. On the slice with 2.7 um M5 straps
+(builds of b82a407 and df83d9d, the release 1.0 build) the check failed: the
+setup of ``scan_in[0]`` at 20/80 ps differed by 3.912, 3.927 and 3.953 ps at
+SS, TT and FF, so ``make handoff`` did not reach its manifest there. That
+input's first cell was the hold buffer 115 um from its pin; the port buffers
+above are the fix.
 
 Abstract against the DEF
 ~~~~~~~~~~~~~~~~~~~~~~~~

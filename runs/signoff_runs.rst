@@ -283,3 +283,58 @@ These runs judged the build in this machine's build folder, made from the
 commits named; they were not made by ``make signoff`` from a clean checkout.
 A clean clone's CI run rebuilds both levels, and the README's CI paragraph
 says whether its final DEFs were those judged here.
+
+The runs of the build of 28c0d12
+--------------------------------
+
+Every data input of the slice now drives a buffer at its pin (run record
+*Top closure*, section Buffers at the slice's input pins), so both levels
+were rebuilt from the floorplan. The whole runs below, each with
+``--record``, were made on the build of commit 28c0d12 in this machine's
+build folder, one at a time, with the command's default thread count.
+
+The slice (13 min)::
+
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  routing      6 of 6 items passed, 387 s
+    PASS  power        3 of 3 items passed, 647 s
+    SIGNOFF PASS pdcch_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top (27 min)::
+
+    PASS  slack        45 of 45 items passed, 179 s
+    PASS  clocks       16 of 16 items passed, 780 s
+    PASS  ir           2 of 2 items passed, 905 s
+    PASS  mutants      2 of 2 items passed, 1291 s
+    PASS  drc          3 of 3 items passed, 1607 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS pdcch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
++----------------------------------+----------------------------+-------------------------------+
+| Figure                           | Slice                      | Top                           |
++==================================+============================+===============================+
+| Setup slack, SS (func)           | +7.3 ps, ``re_valid`` into | 0.0 ps: no endpoint misses;   |
+|                                  | its port register          | the worst ends are the lockup |
+|                                  |                            | latches after the slices'     |
+|                                  |                            | scan outputs, which borrow    |
++----------------------------------+----------------------------+-------------------------------+
+| Setup slack, SS (shift)          | +3,716 ps                  | +4,096 ps                     |
++----------------------------------+----------------------------+-------------------------------+
+| Hold slack, FF (both modes)      | +8.7 ps                    | +3.0 ps                       |
++----------------------------------+----------------------------+-------------------------------+
+| Port-register skew, func SS      | 12.0 ps (limit 33.9 ps)    | 32.5 ps (limit 33.9 ps)       |
++----------------------------------+----------------------------+-------------------------------+
+| Power (workload)                 | 111.1 mW a slice           | 461.0 mW, whole block         |
++----------------------------------+----------------------------+-------------------------------+
+| Static IR drop                   | 0.960% (6.72 mV), VSS      | 1.095% (7.66 mV), VSS         |
++----------------------------------+----------------------------+-------------------------------+
+| Lines, branches covered          | 99.9%, 99.1%               | 99.8%, 99.0%                  |
++----------------------------------+----------------------------+-------------------------------+
+| Mutants caught                   | 86.7%, 85.0%               | 90.0%, 85.0%                  |
++----------------------------------+----------------------------+-------------------------------+
+| Cells, all levels                | 58,614 a slice             | 285,615                       |
++----------------------------------+----------------------------+-------------------------------+
+
+The slice's hold at FF went from +0.9 to +8.7 ps and the top's from +0.9 to
++3.0 ps; the top's port-register skew rose from 15.0 to 32.5 ps, within its
+limit by 1.4 ps.

@@ -323,6 +323,69 @@ targets-top STAGE=final``). Flat timing (``make flat-timing``) passes in
 both modes: setup met at SS everywhere, hold at FF met everywhere and by
 45 ps on the slice-spine paths.
 
+Buffers at the slice's input pins
+---------------------------------
+
+The hand-off's Liberty check failed on the release 1.0 build: the slice
+model's setup of ``scan_in[0]`` at 20/80 ps slews lay 3.9 ps from the slice's
+own timing (integration notes, section Liberty against the slice's own
+timing). Timing that input alone at each pair of slews showed no slew
+interaction in the timer, whose figure is the sum of a clock-slew and a
+data-slew term; the model's data-slew term was short by 1.9 ps at 20 ps and
+3.9 ps at 80 ps. The input's first cell was a hold buffer beside the chain's
+first flop, 115 um from the pin, so the port carried 12.8 fF of wire, and the
+errors of the other inputs followed their wire: 8.7 fF on ``scan_in[1]``
+(1.7 ps), 7.2 fF on ``scan_in[7]`` and ``llr_credit`` (1.4 ps), under 2.7 fF
+and 0.8 ps on the rest. The scan inputs are stitched after the ports are
+buffered, and the port buffers float in global placement (``llr_credit``'s
+stood 47 um from its pin).
+
+After scan stitching the slice now puts each port buffer back at its pin and
+gives each scan input one (commit 28c0d12; 236 buffers moved, 8 inserted).
+On the rebuilt slice the check passes at every corner, setup within 0.1 ps
+and all figures within 0.67 ps. The slice's whole run with ``--record``
+passed (setup +7.3 ps at SS, hold +8.7 ps at FF, against +13.4 and +0.9 ps
+before). The top, rebuilt from its floorplan on the new views, passed its whole run
+with ``--record``: setup met at SS, hold +3.0 ps at FF (+0.9 ps before) and
+port-register skew 32.5 ps against 33.9 ps (15.0 ps before, now led by
+``g_slice[1].re_ready_q``). Its taps lie 5.9 ps apart at SS (3.2 ps before),
+and skew over both levels is 65.7 ps (``make targets-top STAGE=final``).
+Flat timing passes in both modes, with slice-spine hold +29.6 ps at FF
+(``make flat-timing``).
+
+Global-route overflow, two more tries
+-------------------------------------
+
+On the top rebuilt on the new slice, the fresh global route (``make
+congestion CONGESTION_STAGE=grt``) left 8 gcells over capacity, each by one
+track, all in the centre fence at x 166 to 170 um and y 173 to 179 um, just
+south of the channel. Placement density there, in 5 um squares at the grt
+stage, was 79 to 88% against 64% over the whole centre fence; the cells were
+the loops' (117 of 250 um2 in the window) and logic that timing repair after
+placement had rebuilt (68 um2). Two fixes aimed at that crowding, each judged
+on a build from the floorplan to the congestion report (the picture is that
+build's before either):
+
+.. image:: ../doc/images/congestion_grt_28c0d12.png
+   :width: 45%
+
+- The centre fence with a tenth more room than its cells need at the
+  placer's target density, so that routability-driven placement could spread
+  the crowded place. The centre fence grew from 209.8 to 230.8 um and took
+  the band where unfenced cells had stood; the flow's own global route then
+  failed (GRT-0116, 6,782 tracks over, tightest at the spine's south end).
+- A free site on each side of the loops' 14,416 cells in global placement,
+  as room for the repair's growth. The cells moved toward the spine's west
+  edge and the slices' interfaces, and 68 gcells stood over capacity there.
+
+Both were dropped. With the two of the section LLR output and the LLR merge
+region (FIFO depth and floorplan, 71 to 18 gcells; the pclk tree without
+double spacing and signals off M7, 8 to 1), four fixes have been tried. The
+count moves between 1 and 8 gcells from build to build with small changes of
+the slice's views or of the spine's clocking, each over by one track and each
+with free tracks left; detailed routing has ended with no violation on every
+build. The target of no overflow stays open in ``signoff/pending``.
+
 What was not checked
 --------------------
 
@@ -332,5 +395,6 @@ build of b82a407 and the two of the table above. The two ECO trials of
 b82a407 with other margins and the one with more rounds, and the two ECO
 trials of e4b3ea7, were judged on the ECO's own figures only. The routed
 taps and groups were not balanced after detailed routing, where the spine's
-groups spread from 416 to 449 ps at SS on the build of e4b3ea7. The three
-gcells over capacity on that build were located but not mended.
+groups spread from 416 to 449 ps at SS on the build of e4b3ea7. The gcells
+over capacity on the builds of e4b3ea7 and 28c0d12 were located but not
+mended.
