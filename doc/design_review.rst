@@ -163,9 +163,12 @@ their plusargs.
        the spine's west edge). On the build of df83d9d, with the loops'
        registers on one tap, three gcells stand over capacity on M3 by at
        most one track: two at the centre fence's west edge and one on the
-       south-east H-tree leg. The target of no overflow is open
-       (``signoff/pending``); detailed routing ends with no violation (run
-       record *Top closure*).
+       south-east H-tree leg. On the build of 28c0d12, with buffers at the
+       slice's input pins, eight gcells stand over by one track in the
+       centre fence beside the loops; a larger centre fence and padding on
+       the loops' cells each made it worse. The target of no overflow is
+       open (``signoff/pending``); detailed routing ends with no violation
+       (run record *Top closure*).
    * - R2-1
      - History stayed counted when a CORESET moved to another beam on the same
        panel at the same position. The time filter and the CPE then mixed the

@@ -63,6 +63,10 @@ view), from south to north in this order:
 | ``re_``                       | 99   | 139.60 to 173.05  | M4 60, M6 39|
 +-------------------------------+------+-------------------+-------------+
 
+Every data input of the slice drives one buffer beside its pin, so that
+each input presents at most 1.36 fF in the slice's Liberty model at SS
+(``re_valid``; build of 28c0d12).
+
 The top's pins:
 
 +-------------------------------+-------+------+-------------------+-------------+
@@ -448,6 +452,11 @@ with that run's verdict. A run judged a file when it read the file itself, or
 read the DEF written from the database that the view came from. Sign-off does
 not judge flat timing or our own checks, so those files are always listed as
 not judged.
+
+On a clean checkout of commit a6f0617 (release 1.0), ``make handoff`` wrote
+32 files after the release runs; the 15 views of the two levels are listed
+as judged by those runs, with their verdict PASS (run record *Whole sign-off
+runs*).
 
 Liberty against the slice's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -458,8 +458,9 @@ the workload run's activity, gave 109.7 mW per slice on the build of fede2cf
 and gives 111.2 mW on the slice with 2.7 um straps (commit 29de2c5). The top's
 whole sign-off run on the build of fede2cf gave 455.4 mW for the block, of
 which 16.5 mW was in the spine, 461.8 mW on the build of b82a407, and
-462.0 mW on the build of df83d9d, of which 17.1 mW is in the spine (the runs
-are in the run record Whole sign-off runs). The memories count at
+462.0 mW on the build of df83d9d, of which 17.1 mW is in the spine, and
+461.0 mW on the build of 28c0d12, with 111.1 mW a slice (the runs are in the
+run record Whole sign-off runs). The memories count at
 their estimated 2.0 mW (256x64) and 1.5 mW (64x64) on top of their Liberty
 power, so these figures are estimates too. The block draws about 0.65 A at
 0.7 V over 0.120 |mm2|, near 3.8 W/|mm2|.

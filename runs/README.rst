@@ -90,6 +90,12 @@ holds, each with the ones before it.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | top whole run        | df83d9d | top    | sign-off    | 0.0     | 0       | +0.9   | -        | 0   | - / 11,050           |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| slice, pin buffers   | 28c0d12 | slice  | sign-off    | +7.3    | 0       | +8.7   | -        | 0   | 58,614 / 10,227      |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top, pin buffers     | 28c0d12 | top    | eco, GDS    | -0.0    | 0       | +5.0   | 8        | 0   | -                    |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top whole run        | 28c0d12 | top    | sign-off    | 0.0     | 0       | +3.0   | -        | 0   | - / 10,810           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -117,7 +123,9 @@ Records
   from fede2cf to 89493ba, and the top rebuilt on the slice with 2.7 um
   straps (scan quadrants, signals off M7, the pclk tree's spacing, the second
   trim and the RE inputs' hold guard) up to b82a407, and the loops on one tap
-  and the ECO's threshold swap that closed it at df83d9d.
+  and the ECO's threshold swap that closed it at df83d9d; the buffers at
+  the slice's input pins (28c0d12) and two more tries at the global-route
+  overflow.
 - *Slice port budgets from flat timing*: the budgets per interface from two
   rounds of flat timing, and the slice closed to them.
 - *Top static drop*: where the top's drop accrued layer by layer, and the

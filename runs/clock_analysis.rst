@@ -371,6 +371,34 @@ their M7 columns (run record *Top closure*)::
   adder in iteration 2, at -2.2 ps in the session's own extraction; the
   sign-off command's timing meets it.
 
+On the release build
+--------------------
+
+The same targets on the build of commit 28c0d12, which release 1.0 holds
+unchanged (``make analysis``, four threads, the top timed with the top
+SPEF of its whole sign-off run)::
+
+    tap_spread_ps_ocv 1.7 (SS)      tap_spread_ps_nominal 1.6 (SS)
+    levels_insertion_ps_ocv 415.9 478.7 (SS)
+    levels_skew_ps_ocv 62.8 (SS)    slice_skew_ps 34.4 (SS)
+    ocv_gap_tap_north_west_ps 12.6  ocv_gap_spine_north_west_ps 46.0
+    hold_u_slice1_slice_to_spine_ps 28.9 (FF)
+    hold_u_slice0_spine_to_slice_ps 50.7 (FF)
+    cycles 19                       stage_cycle_9_iteration_2_setup_ps 7.9
+
+- The taps spread by 1.7 ps at SS and 1.8 ps at FF under OCV in this
+  session; the flow's report of the final stage, on its own extraction,
+  reads 5.9 ps at SS. The OCV gaps are 12.0 to 12.6 ps at the taps and 45.3
+  to 46.9 ps at the spine's registers at SS.
+- Hold at FF leaves at least 28.9 ps on every slice-to-spine path (the
+  tracking data of ``u_slice1``) and 50.7 ps on every spine-to-slice path.
+  The ``scan_in`` paths into the slices still read negative in the
+  functional mode, where only the shift mode makes them real.
+- The round trip takes 19 cycles; its worst stage is the CORDIC's z adder in
+  iteration 2 at +7.9 ps at SS.
+- The slice's standard cells fill 59.9% of the area that the memories and
+  their halos leave free (``analysis-density``).
+
 Not checked
 -----------
 

@@ -318,7 +318,7 @@ The top (27 min)::
 |                                  |                            | latches after the slices'     |
 |                                  |                            | scan outputs, which borrow    |
 +----------------------------------+----------------------------+-------------------------------+
-| Setup slack, SS (shift)          | +3,716 ps                  | +4,096 ps                     |
+| Setup slack, SS (shift)          | +3,698 ps                  | +858 ps                       |
 +----------------------------------+----------------------------+-------------------------------+
 | Hold slack, FF (both modes)      | +8.7 ps                    | +3.0 ps                       |
 +----------------------------------+----------------------------+-------------------------------+
@@ -338,3 +338,66 @@ The top (27 min)::
 The slice's hold at FF went from +0.9 to +8.7 ps and the top's from +0.9 to
 +3.0 ps; the top's port-register skew rose from 15.0 to 32.5 ps, within its
 limit by 1.4 ps.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clean clone of commit a6f0617, which holds the records above, ran ``make
+THREADS=8 signoff`` with an empty build folder (86 min). It built both levels
+from the RTL; the two final DEFs were byte for byte those of the build that
+the recorded runs judged (md5 41de8d5b... for the slice, c01a8598... for the
+top). The sign-off command's whole runs (``-j 6``) compared their figures
+with the record and passed::
+
+    PASS  slack        36 of 36 items passed, 312 s
+    PASS  ir           2 of 2 items passed, 851 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdcch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        45 of 45 items passed, 480 s
+    PASS  clocks       16 of 16 items passed, 1158 s
+    PASS  drc          3 of 3 items passed, 3342 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdcch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own scripts that ``make signoff`` runs after them all passed:
+floorplan (no misplaced slice or pin, 4 top chains of 1,315 to 1,874
+flops), chain structure (8 and 36 chains, none broken), scan shift (8 of 8
+and 36 of 36 chains, no mismatch), no unknown control output, targets of
+both levels, flat timing in both modes at SS and FF, equivalence of both
+netlists (EQUIVALENT, no difference and nothing undecided), and the drop
+split (0.960% + 1.095% = 2.054%).
+
+On the same checkout, after ``make signoff``, the runs with ``--release``
+(default thread count, one at a time) compared their figures with the
+record and passed every bar, the slice's in 12 min and the top's in 27::
+
+    PASS  slack        36 of 36 items passed, 126 s
+    PASS  ir           2 of 2 items passed, 698 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pdcch_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        45 of 45 items passed, 195 s
+    PASS  ir           2 of 2 items passed, 825 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pdcch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Then ``make THREADS=8 handoff`` built every view from that checkout's final
+databases, and its checks passed, with the manifest written::
+
+    build/handoff/checks/liberty_slow.txt:worst_ps 0.673
+    build/handoff/checks/liberty_typical.txt:worst_ps 0.581
+    build/handoff/checks/liberty_fast.txt:worst_ps 0.282
+    build/handoff/checks/abstract.txt:passed
+    build/handoff/checks/gds.txt:passed
+    run build/signoff/pdcch_slice verdict PASS
+    run build/signoff/pdcch_top verdict PASS
+    files 32
+    commit a6f061706f38
+
+The manifest lists the 15 views of the two levels as judged by those
+release runs (PASS) and the budgets, the flat timing files and the checks'
+own reports as not judged, since the sign-off command does not read them.
