@@ -454,7 +454,7 @@ not judge flat timing or our own checks, so those files are always listed as
 not judged.
 
 On a clean checkout of commit a6f0617 (release 1.0), ``make handoff`` wrote
-32 files after the release runs; the 15 views of the two levels are listed
+32 files after the release runs; 14 views of the two levels are listed
 as judged by those runs, with their verdict PASS (run record *Whole sign-off
 runs*).
 

@@ -398,6 +398,6 @@ databases, and its checks passed, with the manifest written::
     files 32
     commit a6f061706f38
 
-The manifest lists the 15 views of the two levels as judged by those
+The manifest lists 14 views of the two levels as judged by those
 release runs (PASS) and the budgets, the flat timing files and the checks'
 own reports as not judged, since the sign-off command does not read them.
