@@ -3,6 +3,8 @@
 # across the slice boundaries, the CPE round trip's stages, the slice's placement density and the pin maps. The
 # databases are read in place and never made here, so a stale database gives stale figures, never a rebuild.
 .PHONY: analysis analysis-clock analysis-hold analysis-round-trip analysis-round-trip-selftest analysis-density analysis-pins floorplan-pictures
+.PHONY: analysis-setup analysis-setup-selftest analysis-outline integration-tables integration-tables-inputs \
+	integration-tables-update integration-tables-selftest
 
 ANALYSIS_DIR = $(BUILD)/analysis
 ANALYSIS_THREADS ?= 1
@@ -114,6 +116,42 @@ analysis-round-trip-selftest:
 	  { tail -20 $(ROUND_TRIP_SELFTEST)/round_trip_top_SS.log ; exit 1 ; }
 	@echo "round trip self-test: the top without pair sums failed"
 
+# SETUP BY ENDPOINT CLASS
+# The top as its sign-off run timed it: the run's netlist and parasitics, the mode's SDC and the slices' views, one
+# mode and one corner a session (setup_MODE_CORNER.txt). The lockup latches after the slices' scan outputs borrow,
+# so the run's own worst setup reads 0 and hides the flops' and the outputs'.
+ANALYSIS_SIGNOFF_RUN ?= $(BUILD)/signoff/pdcch_top
+ANALYSIS_SIGNOFF_SPEF ?= $(ANALYSIS_SIGNOFF_RUN)/parasitics/%.spef
+ANALYSIS_SETUP_RUNS ?= func_SS shift_SS
+
+# $(call setup_session,MODE,CORNER,SPEF,OUT)
+setup_session = $(call analysis_session,analysis_setup.tcl,$(ANALYSIS_SIGNOFF_RUN)/layout/final.v,$(2),constraints/pdcch_top_$(1).sdc,$(3),$(4),\
+	ANALYSIS_TOP=pdcch_top ANALYSIS_LIBS="$(call analysis_libs,$(2)) $(call slice_view,$(2))")
+setup_mode = $(word 1,$(subst _, ,$(1)))
+setup_corner = $(word 2,$(subst _, ,$(1)))
+
+$(ANALYSIS_DIR)/setup_%.txt: FORCE
+	$(call setup_session,$(call setup_mode,$*),$(call setup_corner,$*),$(subst %,$(call setup_corner,$*),$(ANALYSIS_SIGNOFF_SPEF)),$@)
+
+analysis-setup: $(foreach run,$(ANALYSIS_SETUP_RUNS),$(ANALYSIS_DIR)/setup_$(run).txt)
+	@grep -H "^setup_\|^latch" $^
+
+# The session must fail on a missing SPEF and on the slice's SPEF given for the top.
+SETUP_SELFTEST = $(ANALYSIS_DIR)/setup_selftest
+
+analysis-setup-selftest:
+	@mkdir -p $(SETUP_SELFTEST)
+	-$(call setup_session,func,SS,$(SETUP_SELFTEST)/missing.spef,$(SETUP_SELFTEST)/no_spef.txt)
+	@test ! -f $(SETUP_SELFTEST)/no_spef.txt || { echo "setup self-test: the session without a SPEF passed" ; exit 1 ; }
+	@grep -q "analysis: no $(SETUP_SELFTEST)/missing.spef" $(SETUP_SELFTEST)/no_spef.log || \
+	  { tail -20 $(SETUP_SELFTEST)/no_spef.log ; exit 1 ; }
+	@echo "setup self-test: the session without a SPEF failed"
+	-$(call setup_session,func,SS,$(BUILD)/signoff/pdcch_slice/parasitics/SS.spef,$(SETUP_SELFTEST)/slice_spef.txt)
+	@test ! -f $(SETUP_SELFTEST)/slice_spef.txt || { echo "setup self-test: the session on the slice's SPEF passed" ; exit 1 ; }
+	@grep -q "analysis: [0-9]* loaded drivers have no parasitics" $(SETUP_SELFTEST)/slice_spef.log || \
+	  { tail -20 $(SETUP_SELFTEST)/slice_spef.log ; exit 1 ; }
+	@echo "setup self-test: the session on the slice's SPEF failed"
+
 # SLICE PLACEMENT DENSITY
 ANALYSIS_LEFS = $(PICTURE_LEFS) $(SLICE_DIR)/views/pdcch_slice.lef
 ANALYSIS_BIN ?= 5
@@ -131,6 +169,53 @@ analysis-pins:
 	@$(ANALYSIS_PYTHON) scripts/analysis_pins.py $(ANALYSIS_SLICE_DEF) $(ANALYSIS_DIR)/pins_pdcch_slice.txt
 	@$(ANALYSIS_PYTHON) scripts/analysis_pins.py $(ANALYSIS_TOP_DEF) $(ANALYSIS_DIR)/pins_pdcch_top.txt
 	@cat $(ANALYSIS_DIR)/pins_pdcch_slice.txt $(ANALYSIS_DIR)/pins_pdcch_top.txt
+
+# OUTLINES AND ROUTING LAYERS
+# Die, slice places and the layers that carry wires of each kind (signal, clock, power), from the final DEFs.
+analysis-outline:
+	@mkdir -p $(ANALYSIS_DIR)
+	@cd scripts && $(ANALYSIS_PYTHON) analysis_outline.py $(abspath $(ANALYSIS_SLICE_DEF)) \
+	  $(abspath $(ANALYSIS_DIR))/outline_pdcch_slice.txt > /dev/null
+	@cd scripts && $(ANALYSIS_PYTHON) analysis_outline.py --block pdcch_slice $(abspath $(ANALYSIS_TOP_DEF)) \
+	  $(abspath $(ANALYSIS_DIR))/outline_pdcch_top.txt > /dev/null
+	@grep -h "^die_um\|^block_\|_layers " $(ANALYSIS_DIR)/outline_pdcch_slice.txt $(ANALYSIS_DIR)/outline_pdcch_top.txt
+
+# INTEGRATION NOTES' TABLES
+# The outline, pin and clock tables of the integration notes, written from the analyses above and named by the
+# commit of the build and the md5 of its final DEFs. integration-tables fails where the notes differ from them or an
+# analysis is older than its database; integration-tables-update pastes them between the notes' markers.
+ANALYSIS_BUILD_COMMIT ?= a6f0617
+INTEGRATION_DOCUMENT ?= doc/integration.rst
+
+# $(call integration_tables,ANALYSIS_DIR,OPTIONS)
+integration_tables = $(ANALYSIS_PYTHON) scripts/handoff_tables.py --analysis $(1) --slice-def $(ANALYSIS_SLICE_DEF) \
+	--top-def $(ANALYSIS_TOP_DEF) --commit $(ANALYSIS_BUILD_COMMIT) --out $(1)/integration_tables.rst $(2)
+
+integration-tables-inputs: analysis-clock analysis-pins analysis-outline
+
+integration-tables: integration-tables-inputs
+	@$(call integration_tables,$(ANALYSIS_DIR),--document $(INTEGRATION_DOCUMENT))
+
+integration-tables-update: integration-tables-inputs
+	@$(call integration_tables,$(ANALYSIS_DIR),--document $(INTEGRATION_DOCUMENT) --update)
+
+# The generator must fail on a clock report without its tap arrivals and on a pin report older than its DEF.
+TABLES_SELFTEST = $(ANALYSIS_DIR)/tables_selftest
+
+integration-tables-selftest:
+	@rm -rf $(TABLES_SELFTEST) ; mkdir -p $(TABLES_SELFTEST)
+	@cp -p $(ANALYSIS_DIR)/*.txt $(TABLES_SELFTEST)/
+	@grep -v "^tap_north_east_ps_ocv" $(ANALYSIS_DIR)/clock_TT.txt > $(TABLES_SELFTEST)/clock_TT.txt
+	@if $(call integration_tables,$(TABLES_SELFTEST)) > $(TABLES_SELFTEST)/no_tap.log 2>&1 ; then \
+	  echo "tables self-test: a clock report without a tap passed" ; exit 1 ; fi
+	@grep -q "3 tap arrivals in .*clock_TT.txt" $(TABLES_SELFTEST)/no_tap.log || { cat $(TABLES_SELFTEST)/no_tap.log ; exit 1 ; }
+	@echo "tables self-test: the clock report without a tap failed"
+	@cp -p $(ANALYSIS_DIR)/clock_TT.txt $(TABLES_SELFTEST)/
+	@touch -d "$$(date -r $(ANALYSIS_SLICE_DEF)) - 1 hour" $(TABLES_SELFTEST)/pins_pdcch_slice.txt
+	@if $(call integration_tables,$(TABLES_SELFTEST)) > $(TABLES_SELFTEST)/stale.log 2>&1 ; then \
+	  echo "tables self-test: a pin report older than its DEF passed" ; exit 1 ; fi
+	@grep -q "pins_pdcch_slice.txt is older than" $(TABLES_SELFTEST)/stale.log || { cat $(TABLES_SELFTEST)/stale.log ; exit 1 ; }
+	@echo "tables self-test: the pin report older than its DEF failed"
 
 # FLOORPLAN PICTURES
 # The README's pictures are drawn from the final DEFs: outlines, memories, fences, cell density and the H-tree.

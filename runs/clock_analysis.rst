@@ -399,6 +399,46 @@ SPEF of its whole sign-off run)::
 - The slice's standard cells fill 59.9% of the area that the memories and
   their halos leave free (``analysis-density``).
 
+The integration notes' tables
+-----------------------------
+
+The outline, pin and clock tables of the integration notes are written by
+``make integration-tables-update`` from ``make analysis-pins``,
+``make analysis-outline`` and ``make analysis-clock`` on the release build,
+whose final DEFs have md5 41de8d5b69ef2c32832ac5aaffe5aff9 (slice) and
+c01a85987a12752ec4ad31669f3f00c9 (top). ``make integration-tables`` fails
+where the notes differ from what the analyses give. We ran them with
+``ANALYSIS_DIR=build/handoff_fix/analysis``, four sessions at a time of one
+thread each (18 s). The clock and pin reports came out identical to the
+files that the section on the release build above was read from.
+
+Every clock figure of the notes against this record:
+
+- SS: taps 215.1 to 216.8 ps (the 1.7 ps spread above), any flop of both
+  levels 415.9 to 478.7 ps and skew 62.8 ps, as above. Inside the slice
+  201.8 to 236.2 ps, which is the 34.4 ps slice skew above.
+- FF: taps 139.3 to 141.1 ps, the 1.8 ps spread above. The FF and TT
+  insertion and skew rows come from the same sessions (``clock_FF.txt`` and
+  ``clock_TT.txt``), which this record did not quote before.
+- The README's figures for the top (400 to 466 ps, skew 65.7 ps, spread
+  5.9 ps) come from ``make targets-top``, which extracts the top's wires in
+  its own session. The notes' come from the sign-off run's parasitics, as
+  this record's figures of the top do.
+
+Against the notes' earlier table (build of fede2cf), the taps now arrive 10
+to 17 ps earlier at SS, the latest flop 35 ps earlier, and the skew of both
+levels fell from 83.5 to 62.8 ps. The pin tables, the slices' places, the
+spine and the channel (9.858 um, as the hand-off abstract check gives) are
+unchanged from fede2cf.
+
+The outline table now lists the layers that carry wires of each kind in the
+final DEFs, which shows two things that the earlier table did not:
+
+- At the top, six signal nets have a short piece on M7, 1.7 um in all. The
+  other M7 wires are the clock trees (8,440 um) and the straps.
+- The top's supply pins in its DEF lie on M1, M2, M6, M8 and M9, not only on
+  the M8 and M9 meshes.
+
 Not checked
 -----------
 

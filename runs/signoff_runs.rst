@@ -401,3 +401,85 @@ databases, and its checks passed, with the manifest written::
 The manifest lists 14 views of the two levels as judged by those
 release runs (PASS) and the budgets, the flat timing files and the checks'
 own reports as not judged, since the sign-off command does not read them.
+
+Setup at SS by endpoint class on the release build
+--------------------------------------------------
+
+The whole runs give the top's setup at SS in the functional mode as 0.0 ps.
+That figure is the worst over every setup end, and the worst ends are the
+lockup latches after the slices' scan outputs, which borrow and so always
+read 0. It says nothing about the flops and the output ports behind them.
+
+We timed the top as the sign-off command saw it in its whole run on the
+build of 28c0d12 (section *The runs of the build of 28c0d12*), the run in
+``build/signoff/pdcch_top`` whose inputs are the release build's final DEF
+(md5 c01a85987a12752ec4ad31669f3f00c9) and the slice's views of the release
+build. ``make ANALYSIS_DIR=build/handoff_fix/analysis analysis-setup`` runs
+one session a mode at SS in the router's timer, one thread each (6 s), on
+that run's netlist (``layout/final.v``) and SS parasitics, the mode's SDC and
+the slice's slow view, and sorts the worst path to every constrained end by
+the kind of check at its end. Every loaded driver had parasitics.
+
+The sign-off run keeps its own slack of every end in its timing facts
+(``timing/MODE/SS/sta.tsv``), and its endpoint counts per class agree with
+the session's exactly. Its figures are given in parentheses.
+
++------------------------------+--------------------------+--------------------------+
+| Ends at SS (func / shift)    | ``func``                 | ``shift``                |
++==============================+==========================+==========================+
+| Flops (17,790 / 34,294)      | +4.2 ps (+4.4)           | +4,167.1 ps (+4,171.7)   |
++------------------------------+--------------------------+--------------------------+
+| Slice input pins (940 / 972) | +19.1 ps (+19.3)         | +4,095.7 ps (+4,096.3)   |
++------------------------------+--------------------------+--------------------------+
+| Clock gate enables (121)     | +25.9 ps (+25.9)         | +4,302.5 ps (+4,307.1)   |
++------------------------------+--------------------------+--------------------------+
+| Output ports (199 / 235)     | +26.1 ps (+79.6)         | +807.4 ps (+857.8)       |
++------------------------------+--------------------------+--------------------------+
+| Worst of the above           | +4.2 ps                  | +807.4 ps                |
++------------------------------+--------------------------+--------------------------+
+| Lockup latches (157)         | 0.0 ps, 24 borrow, at    | +4,633.0 ps (+4,642.8),  |
+|                              | most 28.0 ps (18.2)      | none borrows             |
++------------------------------+--------------------------+--------------------------+
+
+The lines of the session's reports::
+
+    setup_flop_ps 4.2 u_spine.u_beam.u_input.data_q[15]$_SDFFE_PP0P_/D beam_valid
+    setup_output_ps 26.1 beam_ready u_spine.u_beam.u_input.u_port_reset_sync.stage[4]$_DFF_PN0_/QN
+    latches_borrowing 24
+    latch_borrow_max_ps 28.0 scan_lockup_17_block
+    setup_from_latches_ps none
+    setup_output_ps 807.4 apb_pslverr presetn        (shift)
+
+- In ``func`` the worst flop is a beam command data register, from
+  ``beam_valid`` (the run's own worst is its neighbour ``data_q[17]``,
+  0.2 ps apart). In ``shift`` the output ports are the worst class, on the
+  path from ``presetn`` through the bypassed synchronizer to
+  ``apb_pslverr``.
+- The output ports differ by 53.5 ps in ``func`` and 50.4 ps in ``shift``.
+  Both timers count the output delay from the register that the SDC's
+  helper picks nearest the mean clock arrival. The router's timer captures
+  at that register's early arrival with reconvergence credit, and the
+  sign-off's timer at its late arrival without credit. A session of the open
+  timer on the run's own database with the same SDC gave +79.6 ps and a
+  capture at 1117.0 ps, and a session of the router's timer forced to the
+  run's reference register still gave +25.9 ps, so the choice of register is
+  not the cause.
+- The latches see the same data arrival in both timers (611.9 ps at
+  ``scan_lockup_17_block``). The borrow differs by the reconvergence credit
+  between the rising launch and the falling open edge (19.5 ps in the
+  router's timer, 29.3 ps in the sign-off's). No path in ``func`` starts at
+  a latch, because setup to ``scan_out`` and to every chain link's scan
+  input is a false path there, so the borrowed time is taken from nothing.
+
+So the top meets setup at SS over its flops and output ports in both modes,
+by +4.2 ps in ``func`` and +807.4 ps in ``shift``. The 0.0 ps of the earlier
+tables is the latches' figure and no margin.
+
+``make analysis-setup-selftest`` saw the session fail on a missing SPEF
+(``analysis: no .../missing.spef``) and on the slice's SPEF given for the
+top (``67063 loaded drivers have no parasitics``). Not covered here: TT and
+FF, hold, and a latch report that the session cannot parse, which it stops
+on but which no test has produced. The sign-off run reads copies of the
+kit's sequential libraries without the conditions on the clock gates'
+falling arcs, and the session reads the kit's own. The open timer's session
+above read the kit's own as well and matched the run's output figure.
