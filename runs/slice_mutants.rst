@@ -3,10 +3,12 @@ Slice mutant survivors
 
 The slice's whole sign-off run (run record *Whole sign-off runs*) caught 26 of
 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and
-left seven survivors. We took each one in turn. One now has a test that kills
-it, five change no port of ``pdcch_top`` under the interface specification of
-that commit, and one is still open. One of the five may show as timing after
-the change to the core reset synchronizers.
+left seven survivors. We took each one in turn. Mutant 17 was killed first by
+a new case of the top's testbench. A later testbench of the slice alone kills
+mutants 9, 21 and 90, which no port of ``pdcch_top`` shows (section *Bench of
+the slice alone*). Mutants 12, 27, 96 and 97 stay survivors in the command's
+figure, each with an argument of equivalence below, and the slice bench does
+not kill them either.
 
 What was run
 ------------
@@ -52,10 +54,11 @@ Survivors
      - ``pdcch_slice``: ``reset_combiner_n`` stuck at 1
      - The combiner is never reset, so its six-stage pipeline keeps what it
        held when the reset came
-     - Equivalent at the top's ports for resets of at least 8 cycles. After
-       the reset change a pulse shorter than a period can leave one beat in
-       the last stage (below)
-     - survives
+     - slice_reset, slice bench: the combiner's outputs survive a reset
+       (``valid high in reset`` from all ones, ``LLR port not cleared by
+       reset`` from zeros). At the top's ports it is equivalent for resets
+       of at least 8 cycles (below)
+     - caught
    * - 12
      - ``slice_chest_smoother``: ``end_3`` stuck at 1
      - ``noise_done`` is high in every cycle, so the control no longer waits
@@ -77,16 +80,24 @@ Survivors
        ``term_i``, the group propagate of bits 9:8 inverted
      - A carry out of bits 7:0 is dropped or made up past bit 9, which
        moves the CPE term of some REs by one LSB
-     - None yet, and not shown equivalent (below)
+     - slice_sequence, slice bench: ``partial sum of carrier 0 panel 0,
+       tag 1: expected Q 00039b I 002155, received Q 00039b I 002154``
+     - caught
+   * - 27
+     - ``slice_ctrl``: bit 0 of ``cur_active``'s reset value inverted
+     - ``cur_active`` is 01 instead of 00 from a reset until the next symbol
+       start
+     - Equivalent. Every read of ``cur_active`` follows a symbol start,
+       which loads it (section *Bench of the slice alone*)
      - survives
    * - 90
      - ``slice_ctrl``: condition of the ``staged_shift`` write inverted
      - ``staged_shift`` takes ``cfg_wdata[4:0]`` in every cycle except that
        of the shift write
-     - Equivalent in the top, not at the slice's own ports. The spine
-       changes ``cfg_wdata`` only with a write, and every broadcast ends with
-       the shift word (below)
-     - survives
+     - slice_sequence and slice_reset, slice bench: the bench drives noise on
+       ``cfg_wdata`` between writes, and the LLRs then use a wrong shift. In
+       the top it is equivalent (below)
+     - caught
    * - 96
      - ``slice_reader``: reset held off ``slot_count``
      - ``slot_count`` keeps its value through a reset, also an unused value
@@ -148,7 +159,8 @@ was broken on purpose. The copies are under ``build/bench_work/shadow``,
   delays later beats and changes ``re_ready`` timing without changing any
   beat, and the bench does not judge that timing. The mutant is therefore
   equivalent at the top's ports for the resets that 3d248b5 allows, probably
-  not after the reset change, and not for the slice alone.
+  not after the reset change, and not for the slice alone, where the slice
+  bench kills it.
 - Mutant 12. ``noise_done`` and ``llr_done`` both follow the pass end through
   fixed pipelines, and the noise path is the shorter one. ``noise_done`` came
   29 cycles before ``llr_done`` in every symbol of the seven cases that printed
@@ -162,8 +174,8 @@ was broken on purpose. The copies are under ``build/bench_work/shadow``,
   its write, and a symbol start with the apply bit comes only after the
   broadcast has ended. An assertion that compared a copy of the mutated
   register with ``staged_shift`` at every start with the apply bit held in
-  every run. A slice bench that changes ``cfg_wdata`` without ``cfg_wr`` would
-  kill the mutant, but no such bench exists.
+  every run. The slice bench, which changes ``cfg_wdata`` without ``cfg_wr``,
+  kills the mutant (section *Bench of the slice alone*).
 - Mutant 96. ``hold_valid`` is cleared by the reset and set only by a take,
   which also clears ``slot_count``, and ``slot_count`` advances only while
   ``hold_valid`` is high. A copy of the register without reset, started at 3,
@@ -192,7 +204,9 @@ register of any case changed. We found no
 argument that it never reaches a port, and no case that shows it. A test would
 need few, small pilot terms (a single-group carrier at low amplitude) with
 many carries out of bit 7, and a check of the correction itself, which only
-the LLRs show.
+the LLRs show. At the slice's own pins no such case is needed, because the
+partial sums leave the slice as they are summed, and the slice bench compares
+them with the reference model (below).
 
 After the RTL changes
 ---------------------
@@ -208,13 +222,129 @@ a survivor. Mutant 27 has neither a test nor an argument here yet::
     PASS  mutants      2 of 2 items passed, 948 s
           note: survivor 27 (all): rtl/slice/slice_ctrl.sv:233: bit 0 of a constant inverted in 'if (!rst_n) begin', in the logic of u_ctrl.cur_active
 
+Bench of the slice alone
+------------------------
+
+Mutants 9 and 90 change no port of the top (above), and mutant 21 moves the
+correction by well under one LSB, so a case of the top's testbench could catch
+21 only by chance and the other two not at all. The slice's own ports show all
+three. We wrote a second testbench, ``pdcch_slice_tb``, that takes the spine's place at
+the slice's ports as the interface specification gives them (sections *Slice
+ports* and *Slice sequence per symbol*). It sends the configuration
+broadcast, the symbol commands with their apply bit and tag, the beam state
+of the previous symbol after each correction and the correction 16 cycles
+after the partial sums, and it returns one credit per LLR beat, with random
+holds. It compares every LLR beat, partial sum, tracking report and status
+word in order, and checks that no output survives a reset. Every data input
+carries noise while its valid is low. The expected values come from the
+reference model, through ``tb/gen_slice_cases.py``, which writes two new case
+folders for slice 0:
+
+- ``slice_sequence``: eleven symbols. Two small carriers with three CORESETs
+  run five occasions, then a second commit changes the shift and widens
+  carrier 1, a symbol has no active carrier, and a third commit puts both
+  carriers across the band for three occasions, so that the partial sums on
+  valid history take about 2,000 terms. Each broadcast sends the shift
+  first.
+- ``slice_reset``: one-cycle resets in a full pass and in a pilot pass and a
+  six-cycle reset in a full pass, each followed by the configuration, sent in
+  the first cycle in which the slice's units run again, and traffic.
+
+It is listed under ``[[extra_bench]]`` in the slice's sign-off configuration,
+so it counts for the mutant and coverage checks but not at a release. Both
+runs take under half a second in Verilator, and both also passed in the
+four-state simulator, run by hand. We ran the mutant check on the tree at 7469915, whose RTL is
+that of the freeze, and then both checks with the new bench in place::
+
+    signoff run signoff/pdcch_slice.toml --only mutants --out build/slice_mut/base -j 3
+    signoff run signoff/pdcch_slice.toml --only mutants,coverage --out build/slice_mut/final -j 3
+
++--------------------------------+--------------------+------------------------+
+| Figure                         | slice_mut/base     | slice_mut/final        |
++================================+====================+========================+
+| Caught, all modules            | 26 of 30 (86.7%)   | 28 of 30 (93.3%)       |
++--------------------------------+--------------------+------------------------+
+| Caught, control logic          | 17 of 20 (85.0%)   | 18 of 20 (90.0%)       |
++--------------------------------+--------------------+------------------------+
+| By the top's testbench alone   | 86.7%, 85.0%       | 86.7%, 85.0%           |
++--------------------------------+--------------------+------------------------+
+| Survivors                      | 9, 12, 21, 27, 90, | 12, 27, 96, 97         |
+|                                | 96, 97             |                        |
++--------------------------------+--------------------+------------------------+
+| Lines, branches covered        | not run            | 99.885%, 99.143%       |
++--------------------------------+--------------------+------------------------+
+| Check time                     | 409 s              | 509 s, and 195 s for   |
+|                                |                    | coverage               |
++--------------------------------+--------------------+------------------------+
+
+The draw was the same in both runs. Coverage did not move: 1,730 of 1,732
+lines and 463 of 467 branches, with the same points missed as in the release's
+whole run, so the slice bench reaches nothing that the top's testbench
+misses. The figure that binds at a release is still that of the top's
+testbench alone. The mutant runs start from all ones, and the lines of
+``mutants/runs/NUMBER.log`` in slice_mut/final were::
+
+    9   slice_reset     BENCH FAIL at 1.695 ns (clk cycle 3) valid high in reset: llr_valid 1 ...
+    21  slice_sequence  BENCH FAIL at 2271.639 ns (clk cycle 3351) partial sum of carrier 0 panel 0, tag 1: expected Q 00039b I 002155, received Q 00039b I 002154
+    90  slice_reset     BENCH FAIL at 753.597 ns (clk cycle 1112) LLR beat 0 of segment 1: expected data 7f807f7f7f80807f8080807f7f80807f ..., received data 01ff010101ffff01ffffff0101ffff01 ...
+    27  slice_sequence  BENCH PASS
+
+Both runs pass with no mutant on, from all ones (the command's own runs) and
+from zeros and random starts (by hand, with the command's binary and
+``+verilator+rand+reset+0`` and ``+2``).
+
+- Mutant 9. From all ones, the combiner's registers are never cleared, so
+  ``llr_valid`` is high during the power-on reset. From zeros, the mutant
+  fails slice_reset at its first reset in a full pass, because ``llr_data``,
+  ``llr_keep`` and ``llr_user`` keep the last beat (``LLR port not cleared by
+  reset: data ...7f80 keep 0003 last 0 user 2080``). A scratch case with the
+  six-cycle reset alone, as long as the one that the slice gets in the top,
+  failed in the same way, so the test does not rest on a reset shorter than
+  the top gives.
+- Mutant 21. The mutated adder sits in the term of lane 0 only, and moves it
+  by one LSB for a few pilots. The first sum that shows it is carrier 0's on
+  panel 0 in the sixth symbol. A scratch model of the mutated adder, run over
+  the pilots of the case, changed three of its forty partial sums (two with
+  the first version of the case, which had only the small carriers, and one
+  of those was in lane 1), which is why the case got its three full-band
+  occasions. slice_reset has too few terms and passes.
+- Mutant 90. With noise on ``cfg_wdata`` between writes, the mutated
+  ``staged_shift`` holds whatever came last. In slice_sequence the shift is
+  sent first, so the next write of the broadcast replaces it, and the first
+  LLR beat of the case is wrong. In slice_reset the broadcasts end with the
+  shift and the noise that follows replaces it. The first segment passed
+  there, and the first beat after the first reset was wrong.
+
+Mutant 27 is not caught, and we found no input that could catch it.
+``cur_active`` is read in five places: by ``pilot_go`` with ``sym_start``,
+for the status words in ``S_STATUS``, by the reader at a pass start
+(``first_carrier``) and at every take (``pass_end``), and by the history
+counts one cycle after ``sym_start``. Each of these needs a symbol start after
+the reset, and the edge that raises ``sym_start`` also loads ``cur_active``
+from ``active_next``. Reset takes priority in every one of these registers,
+and the history counts' span register, which has no reset, reads
+``cur_active`` only when ``start_d1`` is high, which the reset clears at the
+same edge as ``cur_active``. We backed the argument with an assertion in a
+scratch copy of ``pdcch_slice``, never committed (under
+``/var/cache/boracay/slice_mut/shadow``): from reset until the first
+``start_fire``, ``sym_start``, ``pilot_go``, ``take``, ``need_load`` and
+``start_d1`` are low and both state machines are idle. It held in the twelve
+runs of the top's testbench and the two of the slice bench, and it failed in a
+further copy whose flag was cleared one cycle late.
+
 What failed or went unchecked
 -----------------------------
 
-- Mutants 9, 12, 90, 96 and 97 stay survivors in the sign-off figure, since
-  only the command's own proof replaces a mutant. Mutants 9 and 90 are
-  equivalent only in the top and would need a bench of the slice alone.
-- Mutants 21 and 27 are open.
+- Mutants 12, 27, 96 and 97 stay survivors in the sign-off figure, since
+  only the command's own proof replaces a mutant.
+- Mutants 9, 21 and 90 are caught by the slice bench only, which does not
+  count at a release. The release figure of the slice stays 86.7% and 85.0%.
+- The slice bench runs on the RTL only. The netlist simulations of the
+  sign-off command use the top's testbench, and the slice bench was not run on
+  a netlist.
+- The slice bench's cases are not rebuilt by the model's own test.
+  ``python3 tb/gen_slice_cases.py --check`` compares them with a fresh build,
+  and nothing runs it in CI.
 - The figures of the last column rest on the proposed run lists. The mutant
   check was not run with reset_pulse, and not on the reset change's RTL.
 - The simulation assertions ran in Verilator only.

@@ -101,3 +101,10 @@ reason = "the symbol command's ten reserved bits, which the slice stores but nev
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass and its clock gates open on scan_en, so test mode selects nothing inside it"
+
+# The slice's own bench drives its ports directly. The top's bench sees the slice only through the spine, which
+# hides its partial sums, holds cfg_wdata between writes and reads the LLR port only with llr_valid.
+[[extra_bench]]
+top = "pdcch_slice_tb"
+files = ["tb/pdcch_slice_tb.sv"]
+plusargs = ["+case=slice_sequence", "+case=slice_reset"]
