@@ -7,6 +7,10 @@ in the fixed-point algorithm note. Every transfer on a valid and ready pair take
 place on a rising ``clk`` edge with both high; APB follows AMBA 3 APB on
 ``pclk``.
 
+Release 1.1 adds the configuration error bits of ``STATUS`` and the ``VERSION``
+register. Each change is marked "(release 1.1)" where it stands; all else is as
+in release 1.0.
+
 Top-level ports
 ---------------
 
@@ -174,6 +178,17 @@ has not started when the request falls is cancelled, and one whose broadcast has
 started completes. An APB reset therefore never commits reset values. ``apb_pready`` is low while the ``pclk`` domain is in
 reset, so no APB transfer completes.
 
+(release 1.1) The configuration error bits of ``STATUS`` are set at the end of
+the first ``pclk`` cycle in which the commit request is high, that is at the
+second ``pclk`` edge after the request is raised, from the registers as they
+stand in that cycle. ``presetn`` clears them with the other ``STATUS`` bits.
+If ``presetn`` asserts before that edge, the request falls and the commit is
+not checked; if it asserts after it, the bits that were set are cleared. Either
+way a commit whose handshake ``presetn`` cuts reports nothing, even when its
+broadcast completes. ``rst_n`` alone keeps the bits. A core reset while the
+request is high withdraws the request, and the commit that is then raised again
+is checked again.
+
 The spine's reset pipeline is one stage longer than the slices', so the slices
 leave reset first. Each ready output is gated by its own domain's synchronized
 reset, so it falls in the cycle that reset asserts. No port accepts a transfer
@@ -194,7 +209,8 @@ high. Writes to read-only fields are ignored.
 |                 |             |      | bit 1 core configured (the core holds a committed copy)     |
 +-----------------+-------------+------+-------------------------------------------------------------+
 | 0x008           | STATUS      | W1C  | 3:0 length mismatch of slice n; 15:8 CPE timeout of         |
-|                 |             |      | carrier c (0)                                               |
+|                 |             |      | carrier c; 23:16 configuration error of carrier c (release  |
+|                 |             |      | 1.1) (0)                                                    |
 +-----------------+-------------+------+-------------------------------------------------------------+
 | 0x00C           | CPE_TIMEOUT | RW   | 15:0 cycles from the start of a symbol in every slice to    |
 |                 |             |      | the release of its common phase round trip (1024)           |
@@ -204,6 +220,10 @@ high. Writes to read-only fields are ignored.
 | 0x014           | LOOP_GAIN   | RW   | 3:0 KT (2), 7:4 KF1 (1), 11:8 KF2 (3), 15:12 KD (2)         |
 +-----------------+-------------+------+-------------------------------------------------------------+
 | 0x018           | SYMBOLS     | RO   | symbols released since core reset (0)                       |
++-----------------+-------------+------+-------------------------------------------------------------+
+| 0x01C           | VERSION     | RO   | (release 1.1) 31:16 major, 15:0 minor: 0x00010001. Release  |
+|                 |             |      | 1.0 answers this address as an unlisted one: zero, with     |
+|                 |             |      | ``apb_pslverr`` high                                        |
 +-----------------+-------------+------+-------------------------------------------------------------+
 | 0x100 + 16c     | CARRIER_c   | RW   | 0 enable, 7:4 groups G (1 to 11; 0 disables), 31:16 NID (0) |
 +-----------------+-------------+------+-------------------------------------------------------------+
@@ -223,6 +243,37 @@ separate groups. Where two CORESETs of a carrier overlap in groups and symbols
 anyway, the lower-numbered one owns the shared groups, and the history of the
 other one's RBs in those groups is undefined until that CORESET has written it,
 so its LLRs there are undefined too.
+
+Configuration check (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every commit is checked against the three rules above, the commit that the core
+requests after its own reset included. The check only reports: the commit goes
+ahead, and the CORESETs behave, exactly as release 1.0 specifies.
+
+- Carrier c is enabled when its enable bit is 1 and its G is 1 to 11, as for
+  its function in release 1.0. G = 0 (or above 11) disables it, whatever its
+  CORESETs hold, and a disabled carrier is not checked.
+- CORESET j of an enabled carrier is enabled when its enable bit is 1 and its
+  duration is not 0, again as for its function. Duration 0 disables it. Groups
+  0 leaves it enabled (the carrier is active in its symbols) but owning no
+  group, so it overlaps nothing; it still breaks the carrier rule if its start
+  is above G.
+- An enabled CORESET breaks the carrier rule when ``start + groups > G`` and the
+  slot rule when ``first + duration > 14``, with the sums taken in full (start
+  15 and groups 15 give 30).
+- Two enabled CORESETs of one carrier overlap when their groups
+  ``[start, start + groups)`` share at least one group and their symbols
+  ``[first, first + duration)`` share at least one symbol. Shared groups in
+  different symbols, or shared symbols in different groups, are no error.
+
+A commit sets ``STATUS`` bit 16 + c when carrier c is enabled in the
+configuration that the commit captures and at least one of its enabled CORESETs
+breaks a rule or overlaps another. The bits are set before ``COMMIT.busy``
+falls (the Resets section gives the edge), stay set until software writes 1 to
+them or ``presetn`` asserts, and are never cleared by a later clean commit. A
+write of 1 to a bit in the same ``pclk`` cycle in which a commit sets it leaves
+it set, as for the other ``STATUS`` bits.
 
 Slice ports
 -----------
