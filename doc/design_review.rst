@@ -3,6 +3,7 @@ Design review
 
 The plan was worked through with concrete cases before design work began
 (DR-01 to DR-13), and the fixed plan was read a second time (R2-1 to R2-6).
+The plan of release 1.1's ECO had a review of its own (E-1 to E-5).
 Each row gives the case that failed in the plan as it stood, its severity, the
 fix now in the specification and what covers it. Testbench runs are named by
 their plusargs.
@@ -223,3 +224,63 @@ their plusargs.
        full commit has reached the spine and all slices.
      - ``+case=reset_core``, and the RTL assertion ``a_ready_after_commit``
        that no ready is high before the automatic commit.
+   * - E-1
+     - The 1.0 cases hold the model's exact register reads: registers reads
+       0x01C and expects 0, and edges commits CORESETs outside their carrier
+       and an overlap on carrier 5 and then expects ``STATUS`` 0. Regenerated
+       with the 1.1 model they fail the 1.0 top's bench; left alone they fail
+       the model's own check.
+     - serious
+     - The 1.0 level keeps its model and cases. The model change and the
+       regenerated expectations are part of the ECO's patch and are made in the
+       ECO level's copy, where the 1.0 stimulus runs with the 1.1 model's reads
+       (registers reads 0x00010001, edges reads 0x00FF0000).
+     - The bench of both levels in one ``make signoff``: the 1.0 top's on its
+       own cases, the ECO level's on the regenerated ones (run record
+       *Release 1.1 ECO*).
+   * - E-2
+     - ``presetn`` for two ``pclk`` cycles while a bad commit's broadcast is
+       under way: the broadcast completes without an acknowledge, the bad
+       configuration is live, and after the reset ``COMMIT.busy`` and the new
+       bits both read 0. "Every commit is checked", "cleared by ``presetn``"
+       and "set by the time busy falls" cannot all hold.
+     - moderate
+     - ``presetn`` clears the bits, also for a commit whose handshake it cuts,
+       which then reports nothing. The Resets section says that the bits are
+       set at the second ``pclk`` edge after the request is raised.
+     - ``+case=reset_apb,apb_clear,config_reset_apb``: ``presetn`` before and
+       after that edge, with an APB access in the first ``pclk`` cycle after
+       the reset; ``+case=reset_core,reset_pulse,config_reset_core`` for
+       ``rst_n`` alone.
+   * - E-3
+     - The 1.0 routed top is filled: around the register bank lie 21,857
+       logic cells, 10,255 fillers and 10,694 decaps, and the 1.0 timing ECO
+       removes and replaces the fillers of the whole die. A derivation from
+       free sites finds none, and bounds on cells added and removed that
+       ignore spacers fail.
+     - moderate
+     - The ECO removes only the spacers that its new cells cover and fills
+       only the gaps that they leave. The derivation counts spacer sites, and
+       the ECO's report counts spacers apart from logic cells, since the
+       sign-off comparison leaves spacers out.
+     - The ECO level's ``[frozen]`` check and goals in its whole run, and the
+       ECO's own figures (run record *Release 1.1 ECO*).
+   * - E-4
+     - With only function and early checks in CI for the ECO level, a landing
+       with an unrouted ECO net or a negative-slack path in the new logic
+       passes CI.
+     - moderate
+     - CI treats the ECO level as a level: flow through routing, routed
+       checks that fail on unlisted violations or negative slack, and the
+       equivalence proof of its last netlist.
+     - CI on a clean clone, with its measured time in the README.
+   * - E-5
+     - ``STATUS`` 23:16 needs at least eight new ``pclk`` flops after scan
+       insertion and stitching: as plain flops the chain check reports eight
+       unscanned flops, as unstitched scan flops eight unchained ones.
+     - moderate
+     - The nine new flops (``config_error_q`` and ``check_q``) are scan flops
+       on ``scan_en``, stitched into the ``pclk`` chain just ahead of
+       ``mismatch_q[0]``.
+     - ``make check-chains-eco`` and ``scan-shift-top-eco`` on the ECO'd
+       top, and shift-mode hold at FF in its whole run.
