@@ -829,9 +829,25 @@ if {$violations} {
 # The nets that were routed again cost some setup slack at the slow corner. Ends left under the margin get the
 # LVT twins of their worst path's RVT cells, as in the 1.0 timing ECO, which needs no new wires.
 if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && [info exists ::env(ECO_SDC)]} {
+  # The clock tree stays as it is, so a clock gate that the swap took goes back to its 1.0 cell.
+  array set gate_master {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [master_of $inst]]} {
+      set gate_master([$inst getName]) [$inst getMaster]
+    }
+  }
   source $::env(TOOL_HOOKS)/eco_extract.tcl
   source $::env(FLOW_SCRIPTS)/top_eco_vt.tcl
-  note eco_vt_cells_swapped $vt_swapped
+  set gates_back 0
+  foreach name [array names gate_master] {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $gate_master($name)} {
+      $inst swapMaster $gate_master($name)
+      incr gates_back
+    }
+  }
+  note eco_vt_cells_swapped [expr {$vt_swapped - $gates_back}]
+  note eco_vt_clock_gates_kept $gates_back
   note eco_setup_slow_ps [format %.1f [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]]
   note eco_hold_fast_ps [format %.1f [vt_worst_hold]]
 }
