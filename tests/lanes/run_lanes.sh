@@ -44,7 +44,7 @@ EOF
 # top's, the release 1.1 level's or the slice's own. A run may pair cases with commas; each pair runs as one bench
 # run, as in sign-off. The lane counts below run the top's cases.
 cases=$(python3 -c "import json,sys; print(' '.join(p.split('=',1)[1] for p in json.load(open(sys.argv[1]))['bench']['plusargs'] if p.startswith('+case=')))" "$DESIGN")
-listed="$cases $(python3 -c "import json,sys; print(' '.join(p.split('=',1)[1] for f in sys.argv[1:] for p in json.load(open(f))['bench']['plusargs'] if p.startswith('+case=')))" designs/*.json) $(grep -ho '+case=[a-z0-9_,]*' signoff/*.toml | cut -d= -f2)"
+listed="$cases $(python3 -c "import json,sys; print(' '.join(p.split('=',1)[1] for f in sys.argv[1:] for p in json.load(open(f))['bench']['plusargs'] if p.startswith('+case=')))" designs/*.json) $(grep -ho '+case=[a-z0-9_,]*' signoff/*.toml | cut -d= -f2 | tr '\n' ' ')"
 for folder in tests/cases/*/ops.hex; do
   name=$(basename "$(dirname "$folder")")
   case " ${listed//,/ } " in
