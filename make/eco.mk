@@ -7,7 +7,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model tests/cases
 
-.PHONY: eco-sources eco-synth eco eco-timing
+.PHONY: eco-sources eco-synth eco eco-timing eco-picture
 
 $(ECO_DIR)/src.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
@@ -190,3 +190,8 @@ eco-timing:
 	@$(call timing_at,slow,SS) & $(call timing_at,fast,FF) & wait
 	@cat $(ECO_TIMING_OUT)/slow.txt $(ECO_TIMING_OUT)/fast.txt
 
+
+# PICTURE
+eco-picture:
+	@$(call picture,pdcch_top_eco,0.5,$(SLICE_DIR)/views/pdcch_slice.lef)
+	@ls -l $(ECO_DIR)/$(PICTURE_STAGE).png

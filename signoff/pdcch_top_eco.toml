@@ -130,8 +130,8 @@ reason = "the nine new flops join a pclk leaf of the tree"
 # ECO GOALS
 # The bounds come from the ECO's derivation (run record Release 1.1 ECO): the ECO logic's 1,180 cells and no other
 # cell added (spacers are not compared), no 1.0 cell removed or moved, the threshold swap on at most the RVT cells
-# of the worst paths of 200 ends (357 in the ECO's run, bound at 600), and only the signal nets with a pin in the
-# centre fence or near a new cell, with the nets whose pins changed, routed again (48,504).
+# of the worst paths of 200 ends (353 in the ECO's run, bound at 600), and only the signal nets with a pin in the
+# centre fence or near a new cell, with the nets whose pins changed, routed again (46,791 and 1,722).
 [[goal]]
 figure = "cells_added"
 max = 1180
@@ -150,4 +150,4 @@ max = 600
 
 [[goal]]
 figure = "nets_rerouted"
-max = 48504
+max = 48513

@@ -1,0 +1,156 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the configuration check (``STATUS`` 23:16) and ``VERSION``
+to the register bank as a functional ECO on the routed 1.0 top (build of
+a6f0617, final DEF md5 c01a85987a12752ec4ad31669f3f00c9). The 1.0 RTL, model,
+cases, constraints and layout scripts are unchanged, and ``make final`` still
+gives the two release 1.0 DEFs. The change is ``eco/rtl.patch`` on a copy of
+the RTL, the layout ECO is ``flow/scripts/eco_status.tcl`` (``make eco``), and
+the ECO level's sign-off configuration is ``signoff/pdcch_top_eco.toml``.
+
+The ECO logic
+-------------
+
+``eco/layout/spine_regs_eco.sv`` holds only what the 1.0 netlist lacks, in
+terms of 1.0 registers and pins: the check of every carrier, its nine flops
+(``config_error_q[7:0]`` and ``check_q``), the decode of the APB write of
+``STATUS`` and of the reads of ``STATUS`` and ``VERSION``. The read-back
+registers ``prdata_q[0]``, ``prdata_q[23:16]`` and ``pslverr_q`` keep their
+1.0 next-state logic, and the ECO ORs the new read data into their D pins (and
+masks the error at 0x01C). It is synthesized alone with the top's libraries
+and rules, without the gates of eight or nine inputs, whose pins stand closer
+than the bank's free tracks reach (a first route left its violations over
+them): 1,180 cells, 9 of them flops. The patched RTL's own synthesis
+(52,620 cells) is what the ECO'd netlist is proved against.
+
+Where the cells go
+------------------
+
+The register bank sits in the centre fence. Its 600 configuration flops,
+which the check reads through 400 of their outputs, lie at x 141 to 166 um
+and y 201 to 269 um, interleaved with the 600 flops of the core's capture
+buffer. The APB slave, whose registers take the read data, sits at the west
+channel mouth (x 0 to 5 um, y 180 to 204 um). The 1.0 top is filled: in the
+bank's window (x 140 to 185 um, y 195 to 275 um) spacers hold 89,945 sites
+beside 157,528 sites of logic, so the ECO's 9,704 sites fit in a tenth of the
+spacer sites there.
+
+- The ECO's cells fall in two groups. 32 take only APB pins, the APB slave's
+  registers and the reset, or feed only the read-back registers: they go
+  beside the APB slave. The other 1,148, with the flops, go beside the
+  configuration registers that they read.
+- Each cell starts at the mean of the 1.0 pins on its side that drive or take
+  its nets and moves to the mean of its neighbours until the places settle
+  (nets of more than eight pins do not pull).
+- It then takes the nearest run of spacer sites that can hold it, counting
+  only spacers under which signal wires use at most 30% of the M2 tracks, in
+  a tile of 20 sites by 2 rows whose cells stay at or under 75% of its sites.
+  The cells sit 10.0 um from their targets on average (24.4 um at most).
+- The spacers that the new cells cover are removed (1,266 of the 1.0 top's
+  85,960) and the gaps are filled again (992 spacers, every one inside the
+  sites of the removed ones). The 1.0 logic cells keep their places.
+- The new flops are scan flops (``SDFHx1``) on ``scan_en`` and on the clock
+  leaf of ``mismatch_q[0]``. They join the ``pclk`` chain just ahead of
+  ``mismatch_q[0]``, after ``gain_q[5]``, nearest first, so the chain grows
+  from 1,315 to 1,324 flops and no other chain changes.
+
+Routing
+-------
+
+Every try below placed the same cells and ran the router's incremental global
+route; they differed in what kept its detailed wires.
+
++---------------------------------------------+--------------------------+
+| Detailed wires given up                     | Route                    |
++=============================================+==========================+
+| only the 1,722 nets whose pins changed      | 5,000 to 9,000 violations|
+|                                             | left after eight rounds  |
++---------------------------------------------+--------------------------+
+| also every signal net with a pin within     | 200 to 1,500 left        |
+| 2 to 5 um of a new cell, or in the bank     |                          |
++---------------------------------------------+--------------------------+
+| every signal net with a pin in the centre   | closes: 0 violations     |
+| fence or within 2 um of a new cell (46,791) |                          |
++---------------------------------------------+--------------------------+
+
+The violations left in the first two always sat over the configuration
+registers and the read mux (x 140 to 165 um, y 200 to 225 um), where the
+router reported more nets than tracks: the 1.0 wires there use 60 to 75% of
+the vertical M3 and M5 tracks, and the new branches of the 400 register
+outputs need them. A detailed route weighted by slack stalled at 800 to 1,500
+violations; without the weighting, and with the global route still weighted,
+it closed. Clock nets keep their wires throughout.
+
+Timing
+-------
+
+The ECO times the routed top at both corners after the route and gives the
+setup ends still under 5 ps at SS the LVT twins of their worst path's RVT
+cells, as the 1.0 timing ECO does (``flow/scripts/top_eco_vt.tcl``). The
+swap took four clock gates as well; they go back to their 1.0 cells, so that
+the clock tree stays.
+
++------------------------------------+-----------------+--------------------+
+| Figure                             | 1.0 top         | ECO'd top          |
++====================================+=================+====================+
+| ECO's report, setup at SS          | -0.0 ps         | -26.7 ps (TNS      |
+| (latches borrow at 0)              |                 | -142 ps)           |
++------------------------------------+-----------------+--------------------+
+| ECO's report, hold at FF           | +5.0 ps         | +4.3 ps            |
++------------------------------------+-----------------+--------------------+
+| Sign-off, setup at SS              | met (+4.2 ps at | -10.0 ps, 11 of    |
+|                                    | flops)          | 17,744 ends        |
++------------------------------------+-----------------+--------------------+
+| Sign-off, hold at FF               | +3.0 ps         | met (item passed)  |
++------------------------------------+-----------------+--------------------+
+| Sign-off, slew at SS               | no pin over     | 781 pins over      |
++------------------------------------+-----------------+--------------------+
+| Threshold swap                     | -               | 353 cells to LVT   |
++------------------------------------+-----------------+--------------------+
+
+The 1.0 figures are the release build's stage report and whole sign-off run
+(build of 28c0d12); the ECO'd top's are ``make eco`` on the build of the
+current commit and its whole sign-off run (``signoff run
+signoff/pdcch_top_eco.toml -j 5``). The sign-off run's worst setup path runs
+from ``u_slice3/re_ready`` to the enable of ``u_spine.g_slice[3].u_re_main_gate``,
+a net of the centre fence that was routed again; the ECO's own worst lies in
+the loops. The slew misses sit on the ECO logic's own nets (worst
+``u_spine.u_regs.u_bank.eco_2205/A2``, 1.10 ns against 0.32 ns): the ECO
+logic was synthesized for short wires and its nets were not repaired after
+placement, which would need buffers and room for them.
+
+Sign-off
+--------
+
+A whole run of the ECO level (``signoff run signoff/pdcch_top_eco.toml -j 5``
+on the build of 4c32de7) passed lock, design, bench (16 of 16), coverage,
+power, gatesim, size, structure, crossings, placement, grid, frozen,
+parasitics, corners, macros, LVS, IR (0.95% on VDD, 1.09% on VSS), clocks,
+sdc, constrained, exceptions, equiv and rtl, with electrical and slack open
+on their pending rows. Its routing check was killed by the machine's memory
+limit (exit -9) while a CI run went on beside it, and the run was stopped
+before mutants, DRC, levels, goals and record, so the ECO level has no whole
+run to its end. The CI run of 21de630 on a clean clone passed the ECO level's
+function (coverage and mutants on the patched design), early, routed checks
+(constrained, exceptions, macros, grid, routing, parasitics, slack and frozen,
+with slack open), equivalence, chains and scan shift. The project's own
+scan shift (36 of 36 chains, the pclk chain 1,324 flops), chains (pclk chain
+1,315 to 1,324, no other changed) and targets (tap spread 5.5 ps, hold
+buffers 3.52%) passed on the ECO'd top; floorplan, no-x, flat timing and
+drop split were not run on it.
+
+``doc/images/pdcch_top_eco_final.png`` is the ECO'd top's DEF drawn by
+``make eco-picture``.
+
+What failed or went unchecked
+-----------------------------
+
+- Setup at SS and slew on the ECO logic's nets miss, as above; both stand in
+  ``signoff/pending``.
+- The routing gives up the detailed wires of 46,791 signal nets of the centre
+  fence rather than routing the changed nets alone, because no incremental
+  route closed. Clock nets, the H-tree, the slices and the pins are untouched
+  (frozen check).
+- ``make signoff`` from a clean checkout with the ECO level, the ECO level's
+  ``--release`` run and the 1.1 hand-off views were not run.
