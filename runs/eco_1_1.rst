@@ -143,6 +143,88 @@ drop split were not run on it.
 ``doc/images/pdcch_top_eco_final.png`` is the ECO'd top's DEF drawn by
 ``make eco-picture``.
 
+Repair tries
+------------
+
+The slew misses sit on 140 nets. 97 are driven by the ECO logic's full adders
+(``FAx1``, fanout 6 to 7, 18 to 70 um of half-perimeter), 22 are 1.0
+configuration register outputs (``SDFHx1``, 6 to 17 loads, most of them new,
+over 25 to 61 um), and the rest are the synchronized APB reset (17 loads, from
+the bank to the APB slave, 210 um) and a few control nets of the check (up to
+208 um). Figures from the sign-off run's slew report, read against the ECO'd
+database.
+
+Each try below changed one thing against ``make eco`` and ran the ECO stage
+with the router on six threads; its setting is an option of ``make eco``
+(``make/eco.mk``), off by default. "Left" is what the route left when the
+router stopped, for want of progress.
+
++----------------------------------------------+--------------+--------------+
+| Try                                          | Buffers      | Route        |
++==============================================+==============+==============+
+| ``make eco`` as committed                    | none         | 0 left;      |
+|                                              |              | 781 slew pins|
++----------------------------------------------+--------------+--------------+
+| design repair of the nets that new cells     | 130 on 128   | 1,479 left   |
+| touch, after placement                       | nets         |              |
+| (``ECO_REPAIR_ROUNDS=3``), buffers where the |              |              |
+| repair put them, at the nearest spacer run   |              |              |
++----------------------------------------------+--------------+--------------+
+| the same, buffers outside x 140 to 170, y 195| 130          | 1,214 after 7|
+| to 232 um (``ECO_BUFFER_AVOID``)             |              | iterations,  |
+|                                              |              | stopped      |
++----------------------------------------------+--------------+--------------+
+| the same, new cells at 65% of a tile's sites | 159          | 2,883 left   |
+| (``ECO_TILE_SHARE=0.65``)                    |              |              |
++----------------------------------------------+--------------+--------------+
+| the same at 75%, new cells outside x 145 to  | 176          | 1,852 left,  |
+| 165, y 205 to 228 um (``ECO_BANK_AVOID``)    |              | moved south  |
+|                                              |              | with the     |
+|                                              |              | cells        |
++----------------------------------------------+--------------+--------------+
+| ECO logic without full and half adders       | none         | 4,707 left   |
+| (``ECO_LOGIC_DONT_USE`` plus ``FAx1*``,      |              |              |
+| ``HAxp5*``): 1,548 cells, 11,241 sites       |              |              |
++----------------------------------------------+--------------+--------------+
+| the same with the design repair              | about 160    | 4,917 left   |
++----------------------------------------------+--------------+--------------+
+| design repair, with the 1.0 wires of the     | 166          | 1,562 left;  |
+| nets on setup paths within 80 ps kept        |              | 2,686 with   |
+| (``ECO_KEEP_SLACK=80``, 12,744 nets)         |              | the buffers  |
+|                                              |              | kept out     |
++----------------------------------------------+--------------+--------------+
+| no repair, 1.0 wires kept on the paths       | none         | 55 left; a   |
+| within 10 ps (403 nets)                      |              | further call |
+|                                              |              | of the router|
+|                                              |              | left 55      |
++----------------------------------------------+--------------+--------------+
+| the router's routed repair on the ECO'd      | 732 on 711   | 6,470 left;  |
+| database, every cell held in place and size, | nets         | the repair   |
+| spacers out of the centre box               |              | undid its    |
+|                                              |              | rounds       |
++----------------------------------------------+--------------+--------------+
+
+In every try the violations sat where the new cells and wires are densest,
+over the configuration registers and the read mux (x 140 to 170 um, y 190 to
+230 um), and the router's own diagnosis was the same: too little room there.
+The committed ECO routes clean with no margin: any further wire in the bank,
+buffers or kept nets, leaves the route short. The design repair's estimate
+cleared every slew miss on the placed database, so the buffers themselves
+would mend the slews if they could be routed.
+
+Setup: two more rounds of the threshold swap (``ECO_VT_ROUNDS=3``) swapped 9
+more cells and left the ECO's worst end at -26.7 ps. Its worst ends are the
+enables of slice 3's RE clock gates, whose only RVT cell is the gate itself,
+which goes back to its 1.0 cell so that the clock tree stays.
+
+What these leave for a next step: fewer cells and wires in the bank, so that
+the buffers fit. A check that takes one carrier a ``pclk`` cycle would read
+each configuration register through one multiplexer input instead of six to
+seventeen gate inputs, with the eight carriers' comparators replaced by
+one; it would need the
+specification's point in the handshake at which the bits are set to move
+later, and ``COMMIT.busy`` to stay up until the last carrier is checked.
+
 What failed or went unchecked
 -----------------------------
 

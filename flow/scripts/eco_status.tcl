@@ -26,6 +26,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $::env(ECO_REPORT) w]
 
+# With ECO_KEEP_SLACK set, the 1.0 nets of the setup paths within that many ps of their limit at the slow corner
+# keep their detailed wires through the route below, unless the ECO changes them: the 1.0 timing ECO tuned those
+# paths on these wires, and giving them up costs up to 80 ps at the worst end. Off by default: no route with
+# kept nets closed (run record Release 1.1 ECO, section Repair tries).
+array set keep_net {}
+if {[info exists ::env(ECO_SDC)] && [info exists ::env(ECO_KEEP_SLACK)] && $::env(ECO_KEEP_SLACK) ne ""} {
+  source $::env(TOOL_HOOKS)/eco_extract.tcl
+  set keep_paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_KEEP_SLACK) \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $keep_paths {
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        set keep_net([string map {\\ ""} [get_full_name $net]]) 1
+      }
+    }
+  }
+  puts "keep: [llength $keep_paths] setup paths within $::env(ECO_KEEP_SLACK) ps, [array size keep_net] nets"
+}
+
 # The router follows every edit from here on, with the layers of the 1.0 flow.
 source $::env(FLOW_SCRIPTS)/top_clock_layers.tcl
 source $::env(TOOL_HOOKS)/top_clock_route.tcl
@@ -548,16 +567,11 @@ foreach y [array names spans] {
   }
   set apb_spans($y) $kept
 }
-set distance_sum 0
-set farthest 0
-foreach entry [lsort -integer -decreasing -index 1 $placed_order] {
-  lassign $entry inst width
-  if {[info exists apb_side([$inst getName])]} {
-    upvar 0 apb_spans free
-  } else {
-    upvar 0 bank_spans free
-  }
-  lassign $place([$inst getName]) tx ty
+# A cell takes the run of free sites nearest its target (x, y) among the spans named, in a tile under its bound.
+proc place_in_spans {inst tx ty spans_name} {
+  upvar #0 $spans_name free
+  global row_height site_width tile_x tile_y tile_used tile_limit row_orient
+  set width [[$inst getMaster] getWidth]
   set row_y [expr {int($ty / $row_height) * $row_height}]
   set best ""
   for {set reach 0} {$reach < 200 && ($best eq "" || $reach * $row_height < [lindex $best 0])} {incr reach} {
@@ -604,11 +618,131 @@ foreach entry [lsort -integer -decreasing -index 1 $placed_order] {
   $inst setOrient $row_orient($y)
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  return $cost
+}
+
+set distance_sum 0
+set farthest 0
+foreach entry [lsort -integer -decreasing -index 1 $placed_order] {
+  lassign $entry inst width
+  set side [expr {[info exists apb_side([$inst getName])] ? "apb_spans" : "bank_spans"}]
+  lassign $place([$inst getName]) tx ty
+  set cost [place_in_spans $inst $tx $ty $side]
   set distance_sum [expr {$distance_sum + $cost}]
   set farthest [expr {max($farthest, $cost)}]
 }
 note eco_mean_distance_to_target_um [format %.2f [expr {$distance_sum / [llength $new_insts] / 1000.0}]]
 note eco_max_distance_to_target_um [format %.2f [expr {$farthest / 1000.0}]]
+
+# ELECTRICAL REPAIR
+# Placed, the ECO logic's nets run up to 200 um, and the 1.0 register outputs that it reads carry its loads as
+# well: synthesized without wires, it leaves some 800 pins over the library's slew limit at SS. With
+# ECO_REPAIR_ROUNDS set, the resizer's design repair buffers these nets and no other: every cell, 1.0 or new, is
+# held at its size, and every net that no new cell touches is held as it is. Each buffer then takes the run of
+# spacer sites nearest the place that the repair gave it, outside ECO_BUFFER_AVOID, and the repair runs again on
+# the new places until it adds none. Off by default: the buffers' wires left the route 1,200 to 2,900
+# violations short in the bank (run record Release 1.1 ECO, section Repair tries).
+if {[info exists ::env(ECO_SDC)] && [info exists ::env(ECO_REPAIR_ROUNDS)] && $::env(ECO_REPAIR_ROUNDS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  array set eco_connected {}
+  foreach inst $new_insts {
+    foreach iterm [signal_iterms $inst] {
+      set eco_connected([[$iterm getNet] getName]) 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![info exists eco_connected([$net getName])] || [$net getSigType] ne "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set held_insts [$block getInsts]
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
+  }
+  array set existing {}
+  foreach inst $held_insts {
+    set existing([$inst getName]) 1
+  }
+  # Buffers keep out of the bank's densest part, over the configuration registers and the read mux, where the
+  # new cells already take the free tracks.
+  array set buffer_spans {}
+  lassign $::env(ECO_BUFFER_AVOID) bx0 by0 bx1 by1
+  set buffer_avoid [list [expr {int($bx0 * 1000)}] [expr {int($by0 * 1000)}] [expr {int($bx1 * 1000)}] [expr {int($by1 * 1000)}]]
+  foreach y [lsort -unique [concat [array names bank_spans] [array names apb_spans]]] {
+    set all {}
+    foreach name {bank_spans apb_spans} {
+      if {[info exists ${name}($y)]} {
+        set all [concat $all [set ${name}($y)]]
+      }
+    }
+    set kept_spans {}
+    foreach span $all {
+      lassign $span x0 x1
+      if {$y + $row_height <= [lindex $buffer_avoid 1] || $y >= [lindex $buffer_avoid 3]
+          || $x1 <= [lindex $buffer_avoid 0] || $x0 >= [lindex $buffer_avoid 2]} {
+        lappend kept_spans $span
+        continue
+      }
+      if {$x0 < [lindex $buffer_avoid 0]} {
+        lappend kept_spans [list $x0 [snap_down [lindex $buffer_avoid 0] $y]]
+      }
+      if {$x1 > [lindex $buffer_avoid 2]} {
+        lappend kept_spans [list [snap_up [lindex $buffer_avoid 2] $y] $x1]
+      }
+    }
+    set buffer_spans($y) [lsort -integer -index 0 $kept_spans]
+  }
+  set buffers {}
+  for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set before_slew [sta::max_slew_violation_count]
+    repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) -cap_margin $::env(ECO_REPAIR_CAP_MARGIN)
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![info exists existing([$inst getName])]} {
+        lappend added $inst
+        set existing([$inst getName]) 1
+      }
+    }
+    # Buffers go from where the repair put them onto the nearest free run.
+    foreach inst $added {
+      lassign [centre $inst] tx ty
+      $inst setPlacementStatus NONE
+      # The repair puts a buffer in its driver's fence; it joins the fence of its own place below.
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      place_in_spans $inst $tx $ty buffer_spans
+      $inst setDoNotTouch 1
+      set is_new([$inst getName]) 1
+      lappend new_insts $inst
+      lappend buffers $inst
+    }
+    note eco_repair_round_${round}_slew_pins_before $before_slew
+    note eco_repair_round_${round}_buffers [llength $added]
+    if {![llength $added]} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  note eco_repair_slew_pins_after [sta::max_slew_violation_count]
+  note eco_repair_cap_pins_after [sta::max_capacitance_violation_count]
+  note eco_buffers [llength $buffers]
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  # The repaired nets are new or changed, and are routed with the others.
+  foreach inst $buffers {
+    foreach iterm [signal_iterms $inst] {
+      set touched([[$iterm getNet] getName]) [$iterm getNet]
+    }
+  }
+}
 
 # FENCES
 # A new cell joins the fence of the spine unit that it stands in.
@@ -777,6 +911,7 @@ write_db $::env(DB_OUT).place
 # some 200. So every signal net with a pin in the centre fence, or near a new cell, gives up its detailed wires
 # and keeps its global route, and is wired again with the new nets. Clock nets keep their wires.
 set ripped 0
+set kept_pins 0
 set margin [expr {int($::env(ECO_RIPUP_MARGIN) * 1000)}]
 set tile 5000
 array set near {}
@@ -803,6 +938,10 @@ foreach inst [$block getInsts] {
     if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
+    if {[info exists keep_net([string map {\\ ""} [$net getName]])] && ![info exists touched([$net getName])]} {
+      incr kept_pins
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -811,6 +950,8 @@ foreach inst [$block getInsts] {
   }
 }
 note nets_ripped $ripped
+note net_pins_kept_critical $kept_pins
+note nets_kept_critical [array size keep_net]
 global_route -end_incremental
 # A route that does not close at once goes on with new starts while they gain, up to the time given.
 detailed_route -output_drc $::env(ECO_DRC) -droute_time_limit $::env(ECO_ROUTE_SECONDS) {*}$::env(ECO_DRT_ARGS) -verbose 1
@@ -837,16 +978,28 @@ if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && [info exists ::env(ECO_SDC)]} {
     }
   }
   source $::env(TOOL_HOOKS)/eco_extract.tcl
-  source $::env(FLOW_SCRIPTS)/top_eco_vt.tcl
+  # Each of ECO_VT_ROUNDS rounds takes the ends still under the margin, with the clock gates of the round before
+  # back in place. One round is the default: two more swapped 9 cells and left the worst end as it was.
+  set vt_total 0
   set gates_back 0
-  foreach name [array names gate_master] {
-    set inst [$block findInst $name]
-    if {[$inst getMaster] ne $gate_master($name)} {
-      $inst swapMaster $gate_master($name)
-      incr gates_back
+  for {set vt_round 1} {$vt_round <= $::env(ECO_VT_ROUNDS)} {incr vt_round} {
+    source $::env(FLOW_SCRIPTS)/top_eco_vt.tcl
+    set round_gates 0
+    foreach name [array names gate_master] {
+      set inst [$block findInst $name]
+      if {[$inst getMaster] ne $gate_master($name)} {
+        $inst swapMaster $gate_master($name)
+        incr round_gates
+      }
+    }
+    incr gates_back $round_gates
+    incr vt_total [expr {$vt_swapped - $round_gates}]
+    note eco_vt_round_${vt_round}_cells [expr {$vt_swapped - $round_gates}]
+    if {$vt_swapped - $round_gates == 0} {
+      break
     }
   }
-  note eco_vt_cells_swapped [expr {$vt_swapped - $gates_back}]
+  note eco_vt_cells_swapped $vt_total
   note eco_vt_clock_gates_kept $gates_back
   note eco_setup_slow_ps [format %.1f [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]]
   note eco_hold_fast_ps [format %.1f [vt_worst_hold]]
