@@ -337,21 +337,24 @@ lanes:
 	SIM_VERILATE='$(SIM_VERILATE)' THREADS=$(THREADS) bash tests/lanes/run_lanes.sh
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the project's own scripts for what the command does not
-# judge. Every step runs; the target fails if any did. The scripts are called as plain make, so that make -n
-# prints this recipe instead of running it, as it would for a line that names the MAKE variable.
+# Every level to GDS (the slice, the 1.0 top and the ECO'd top of release 1.1), the sign-off command on each, then
+# the project's own scripts for what the command does not judge, on the 1.0 levels and on the ECO'd top. Every
+# step runs; the target fails if any did. The scripts are called as plain make, so that make -n prints this recipe
+# instead of running it, as it would for a line that names the MAKE variable.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SCRIPTS = check-floorplan check-chains scan-shift-slice scan-shift-top sim-no-x targets-slice targets-top \
 	flat-timing equiv
-signoff: final
+signoff: final eco
 	@status=0 ; \
 	signoff run signoff/pdcch_slice.toml -j $(SIGNOFF_JOBS) || status=1 ; \
 	signoff run signoff/pdcch_top.toml -j $(SIGNOFF_JOBS) || status=1 ; \
+	signoff run signoff/pdcch_top_eco.toml -j $(SIGNOFF_JOBS) || status=1 ; \
 	for script in $(SIGNOFF_SCRIPTS) ; do \
 	  echo "own check $$script" ; make --no-print-directory THREADS=$(THREADS) STAGE=final $$script || status=1 ; \
 	done ; \
 	echo "own check ir-split" ; \
 	make --no-print-directory ir-split SLICE_IR_REPORT=$(BUILD)/signoff/pdcch_slice TOP_IR_REPORT=$(BUILD)/signoff/pdcch_top || status=1 ; \
+	make --no-print-directory THREADS=$(THREADS) own-checks-eco || status=1 ; \
 	exit $$status
 
 # Further targets, one make file per topic

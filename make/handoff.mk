@@ -5,6 +5,20 @@
 	check-handoff-liberty-selftest check-handoff-abstract-selftest check-handoff-gds-selftest
 
 HANDOFF_DIR ?= $(BUILD)/handoff
+# Release 1.1 hands off the ECO'd top, its whole sign-off run and its flat timing (make own-checks-eco); the
+# slice's views are those of 1.0. HANDOFF_RELEASE=1.0 gathers the 1.0 top's views instead.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP_BUILD = $(ECO_DIR)
+HANDOFF_TOP_RUN = $(BUILD)/signoff/pdcch_top_eco
+HANDOFF_FLAT_DIR = $(BUILD)/eco_checks/eco/flat
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_BUILD = $(TOP_DIR)
+HANDOFF_TOP_RUN = $(BUILD)/signoff/pdcch_top
+HANDOFF_FLAT_DIR = $(FLAT_DIR)
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, not '$(HANDOFF_RELEASE)')
+endif
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SLICE = $(HANDOFF_DIR)/pdcch_slice
@@ -24,7 +38,7 @@ $(HANDOFF_SLICE)/pdcch_slice.gds: $(SLICE_DIR)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_TOP)/pdcch_top.gds: $(TOP_DIR)/final.gds
+$(HANDOFF_TOP)/pdcch_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -63,7 +77,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(2) $(HANDOFF_DIR)/$(1)/$(1).spef constraints/$
 	  HANDOFF_SDC=constraints/$(1)_$$*.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_LIBS="$(3)")
 endef
 $(eval $(call handoff_level,pdcch_slice,$(SLICE_DIR)/final.odb,$(call corner_libs,SS)))
-$(eval $(call handoff_level,pdcch_top,$(TOP_DIR)/final.odb,\
+$(eval $(call handoff_level,pdcch_top,$(HANDOFF_TOP_BUILD)/final.odb,\
 	$(call corner_libs,SS) $(SLICE_DIR)/views/pdcch_slice_slow.lib))
 
 HANDOFF_SLICE_VIEWS = $(addprefix $(HANDOFF_SLICE)/,pdcch_slice.gds pdcch_slice.lef pdcch_slice.v pdcch_slice.spef \
@@ -75,10 +89,15 @@ HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/,pdcch_top.gds pdcch_top.v pdcch_
 # FLAT TIMING REPORT
 # Copied as the flat timing runs left it. The summary of the interface tables is written only by make flat-timing,
 # and the hand-off fails without it.
-HANDOFF_FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/flat_$(run).txt $(FLAT_DIR)/interfaces_$(run).txt) \
-	$(FLAT_DIR)/flat_interfaces.txt
+HANDOFF_FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/flat_$(run).txt $(HANDOFF_FLAT_DIR)/interfaces_$(run).txt) \
+	$(HANDOFF_FLAT_DIR)/flat_interfaces.txt
 
-HANDOFF_FLAT_RUNS = $(addprefix $(FLAT_DIR)/,$(addsuffix .status,$(FLAT_RUNS)))
+HANDOFF_FLAT_RUNS = $(addprefix $(HANDOFF_FLAT_DIR)/,$(addsuffix .status,$(FLAT_RUNS)))
+ifeq ($(HANDOFF_RELEASE),1.1)
+# The ECO'd top's flat timing runs only under make flat-timing-eco.
+$(HANDOFF_FLAT_RUNS):
+	@echo "hand-off: no $@; run make flat-timing-eco" ; exit 1
+endif
 
 # SLICE LIBERTY AGAINST THE SLICE'S OWN TIMING
 # Each corner's model is compared, port by port, with the timer on the final database and its extracted wires, under
@@ -146,10 +165,10 @@ HANDOFF_CHANNEL_MAX = 10
 
 # $(call abstract_check,LEF[,TOP_DEF])
 abstract_check = python3 scripts/handoff_check_abstract.py --lef $(1) --block-def $(SLICE_DIR)/final.def \
-	--top-def $(or $(2),$(TOP_DIR)/final.def) --cell pdcch_slice --layers "$(HANDOFF_SLICE_LAYERS)" \
+	--top-def $(or $(2),$(HANDOFF_TOP_BUILD)/final.def) --cell pdcch_slice --layers "$(HANDOFF_SLICE_LAYERS)" \
 	--channel-max $(HANDOFF_CHANNEL_MAX) --instances 4
 
-$(HANDOFF_CHECKS)/abstract.txt: $(HANDOFF_SLICE)/pdcch_slice.lef $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb \
+$(HANDOFF_CHECKS)/abstract.txt: $(HANDOFF_SLICE)/pdcch_slice.lef $(SLICE_DIR)/final.odb $(HANDOFF_TOP_BUILD)/final.odb \
 	  scripts/handoff_check_abstract.py
 	@mkdir -p $(@D)
 	@$(call abstract_check,$<) > $@.new || { cat $@.new ; rm -f $@.new ; exit 1 ; }
@@ -167,8 +186,8 @@ check-handoff-abstract-selftest: $(HANDOFF_SLICE)/pdcch_slice.lef
 	@sed '0,/RECT  0 /s//RECT  0.002 /' $< > $(HANDOFF_BAD)/moved_pin.lef
 	@sed '0,/LAYER M4 ;/s//LAYER M5 ;/' $< > $(HANDOFF_BAD)/other_layer.lef
 	@sed '/^  OBS/,/^  END/{/LAYER M3 ;/,+1d}' $< > $(HANDOFF_BAD)/no_m3.lef
-	@{ grep -m1 "^UNITS" $(TOP_DIR)/final.def ; grep -m1 "^DIEAREA" $(TOP_DIR)/final.def ; echo "COMPONENTS 4 ;" ; \
-	  grep "^ *- u_slice[0-9] pdcch_slice " $(TOP_DIR)/final.def | \
+	@{ grep -m1 "^UNITS" $(HANDOFF_TOP_BUILD)/final.def ; grep -m1 "^DIEAREA" $(HANDOFF_TOP_BUILD)/final.def ; echo "COMPONENTS 4 ;" ; \
+	  grep "^ *- u_slice[0-9] pdcch_slice " $(HANDOFF_TOP_BUILD)/final.def | \
 	    awk '$$2 == "u_slice1" { $$7 = $$7 + 1000 } { print }' ; echo "END COMPONENTS" ; } > $(HANDOFF_BAD_TOP_DEF)
 	$(call must_fail,abstract_moved_pin,$(call abstract_check,$(HANDOFF_BAD)/moved_pin.lef),pin_shape_mismatch)
 	$(call must_fail,abstract_other_layer,$(call abstract_check,$(HANDOFF_BAD)/other_layer.lef),pin_shape_mismatch)
@@ -180,11 +199,11 @@ check-handoff-abstract-selftest: $(HANDOFF_SLICE)/pdcch_slice.lef
 # of the top's DEF.
 # $(call gds_check,TOP_GDS[,TOP_DEF])
 gds_check = PYTHONDONTWRITEBYTECODE=1 $(HANDOFF_PYTHON) scripts/handoff_check_gds.py --top-gds $(1) \
-	--block-gds $(HANDOFF_SLICE)/pdcch_slice.gds --top-def $(or $(2),$(TOP_DIR)/final.def) \
+	--block-gds $(HANDOFF_SLICE)/pdcch_slice.gds --top-def $(or $(2),$(HANDOFF_TOP_BUILD)/final.def) \
 	--lef $(HANDOFF_SLICE)/pdcch_slice.lef --cell pdcch_slice --instances 4
 
 $(HANDOFF_CHECKS)/gds.txt: $(HANDOFF_TOP)/pdcch_top.gds $(HANDOFF_SLICE)/pdcch_slice.gds \
-	  $(HANDOFF_SLICE)/pdcch_slice.lef $(TOP_DIR)/final.odb scripts/handoff_check_gds.py scripts/handoff_check_abstract.py
+	  $(HANDOFF_SLICE)/pdcch_slice.lef $(HANDOFF_TOP_BUILD)/final.odb scripts/handoff_check_gds.py scripts/handoff_check_abstract.py
 	@mkdir -p $(@D)
 	@echo "hand-off: top GDS against the slice GDS"
 	@$(call gds_check,$<) > $@.new || { cat $@.new ; rm -f $@.new ; exit 1 ; }
@@ -203,15 +222,15 @@ handoff-selftest: check-handoff-liberty-selftest check-handoff-gds-selftest
 
 # MANIFEST
 # Each file with its size, hash, source database and commit, and the sign-off run that judged it, if any.
-HANDOFF_RUNS = $(BUILD)/signoff/pdcch_slice $(BUILD)/signoff/pdcch_top
+HANDOFF_RUNS = $(BUILD)/signoff/pdcch_slice $(HANDOFF_TOP_RUN)
 HANDOFF_SOURCES = \
 	pdcch_slice/pdcch_slice.gds=$(SLICE_DIR)/final.gds \
 	pdcch_slice/pdcch_slice_budgets.sdc=constraints/pdcch_slice_budgets.sdc \
 	pdcch_slice/*=$(SLICE_DIR)/final.odb \
-	pdcch_top/pdcch_top.gds=$(TOP_DIR)/final.gds \
-	pdcch_top/*=$(TOP_DIR)/final.odb \
-	flat/*=$(FLAT_DIR) \
-	checks/gds.txt=$(TOP_DIR)/final.gds \
+	pdcch_top/pdcch_top.gds=$(HANDOFF_TOP_BUILD)/final.gds \
+	pdcch_top/*=$(HANDOFF_TOP_BUILD)/final.odb \
+	flat/*=$(HANDOFF_FLAT_DIR) \
+	checks/gds.txt=$(HANDOFF_TOP_BUILD)/final.gds \
 	checks/*=$(SLICE_DIR)/final.odb
 HANDOFF_FLAT_ESTIMATE = slack of paths that start or end at a memory rests on the memories typical-only view
 HANDOFF_ESTIMATES_WHEN = $(foreach corner,$(HANDOFF_CORNERS),\
