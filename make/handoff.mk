@@ -93,11 +93,8 @@ HANDOFF_FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/flat_$(run
 	$(HANDOFF_FLAT_DIR)/flat_interfaces.txt
 
 HANDOFF_FLAT_RUNS = $(addprefix $(HANDOFF_FLAT_DIR)/,$(addsuffix .status,$(FLAT_RUNS)))
-ifeq ($(HANDOFF_RELEASE),1.1)
-# The ECO'd top's flat timing runs only under make flat-timing-eco.
-$(HANDOFF_FLAT_RUNS):
-	@echo "hand-off: no $@; run make flat-timing-eco" ; exit 1
-endif
+# The ECO'd top's flat timing runs only under make flat-timing-eco, so release 1.1 takes its runs as they are.
+HANDOFF_FLAT_NEEDS = $(if $(filter 1.1,$(HANDOFF_RELEASE)),,$(HANDOFF_FLAT_RUNS))
 
 # SLICE LIBERTY AGAINST THE SLICE'S OWN TIMING
 # Each corner's model is compared, port by port, with the timer on the final database and its extracted wires, under
@@ -237,9 +234,12 @@ HANDOFF_ESTIMATES_WHEN = $(foreach corner,$(HANDOFF_CORNERS),\
 	pdcch_slice/pdcch_slice_$(corner).lib=$(HANDOFF_CHECKS)/memory_ports_$(corner).txt \
 	checks/liberty_$(corner).txt=$(HANDOFF_CHECKS)/memory_ports_$(corner).txt)
 
-handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_RUNS) $(HANDOFF_LIBERTY_CHECKS) \
+handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_NEEDS) $(HANDOFF_LIBERTY_CHECKS) \
 	  $(HANDOFF_CHECKS)/abstract.txt $(HANDOFF_CHECKS)/gds.txt
 	@rm -rf $(HANDOFF_DIR)/flat $(HANDOFF_DIR)/manifest.csv ; mkdir -p $(HANDOFF_DIR)/flat
+	@for run in $(HANDOFF_FLAT_RUNS) ; do \
+	  test -f $$run || { echo "hand-off: no flat timing run $$run; run make flat-timing$(if $(filter 1.1,$(HANDOFF_RELEASE)),-eco)" ; exit 1 ; } ; \
+	done
 	@for report in $(HANDOFF_FLAT_REPORTS) ; do \
 	  test -f $$report || { echo "hand-off: no flat timing report $$report; run make flat-timing" ; exit 1 ; } ; \
 	  cp $$report $(HANDOFF_DIR)/flat/ ; \
