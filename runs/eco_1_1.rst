@@ -123,22 +123,45 @@ placement, which would need buffers and room for them.
 Sign-off
 --------
 
-A whole run of the ECO level (``signoff run signoff/pdcch_top_eco.toml -j 5``
-on the build of 4c32de7) passed lock, design, bench (16 of 16), coverage,
-power, gatesim, size, structure, crossings, placement, grid, frozen,
-parasitics, corners, macros, LVS, IR (0.95% on VDD, 1.09% on VSS), clocks,
-sdc, constrained, exceptions, equiv and rtl, with electrical and slack open
-on their pending rows. Its routing check was killed by the machine's memory
-limit (exit -9) while a CI run went on beside it, and the run was stopped
-before mutants, DRC, levels, goals and record, so the ECO level has no whole
-run to its end. The CI run of 21de630 on a clean clone passed the ECO level's
-function (coverage and mutants on the patched design), early, routed checks
-(constrained, exceptions, macros, grid, routing, parasitics, slack and frozen,
-with slack open), equivalence, chains and scan shift. The project's own
-scan shift (36 of 36 chains, the pclk chain 1,324 flops), chains (pclk chain
-1,315 to 1,324, no other changed) and targets (tap spread 5.5 ps, hold
-buffers 3.52%) passed on the ECO'd top; floorplan, no-x, flat timing and
-drop split were not run on it.
+A whole run of the ECO level to its end (``signoff run
+signoff/pdcch_top_eco.toml -j 6``, on the build of b029506, whose ECO'd DEF is
+that of 4c32de7, md5 51e2d5f1...; 61 minutes) gave SIGNOFF FAIL with 28
+checks passed: lock, design, bench (16 of 16), coverage, mutants, power,
+gatesim, size, structure, crossings, placement, grid, frozen, parasitics,
+corners, macros, LVS, IR (0.95% on VDD, 1.09% on VSS), DRC, routing, clocks,
+sdc, constrained, exceptions, equiv, rtl, levels and goals. Slack and
+electrical are open on their pending rows, and record failed, as no run with
+``--record`` wrote the ECO level's row into ``runs/signoff.csv``.
+
++-----------------------------------+-----------------+-----------------+
+| Figure (whole sign-off runs)      | 1.0 top         | ECO'd top       |
++===================================+=================+=================+
+| Hold at FF                        | +3.0 ps         | +1.5 ps         |
++-----------------------------------+-----------------+-----------------+
+| Port-register skew, ``clk`` at SS | 32.5 ps (limit  | 33.3 ps         |
+|                                   | 33.9)           |                 |
++-----------------------------------+-----------------+-----------------+
+| Setup at SS                       | met             | -10.0 ps        |
++-----------------------------------+-----------------+-----------------+
+| Power (workload)                  | 461.0 mW        | 461.1 mW        |
++-----------------------------------+-----------------+-----------------+
+| IR drop, top's share              | 1.095%          | 1.095%          |
++-----------------------------------+-----------------+-----------------+
+
+The project's own checks on the ECO'd top:
+
+- passed: chains (pclk chain 1,315 to 1,324, no other changed), scan shift
+  (36 of 36 chains), no-x, targets (tap spread 5.5 ps, hold buffers 3.52%),
+  equivalence, drop split (0.960% + 1.095% = 2.054%, ``make ir-split-eco``
+  on the whole run above);
+- floorplan: its one miss, the north fence at 84.0% against 80%, is listed in
+  ``signoff/pending``; the 1.0 top's final database reads 84.0% too
+  (``ECO_CHECKS_TOP=release``), the 80% bound is the placement stage's, and
+  the ECO takes the centre fence from 64.1 to 65.6% and the mouth from 64.1
+  to 68.2%;
+- flat timing (``make flat-timing-eco``) fails: setup at SS in functional
+  mode -27 ps on 7 slice-spine paths. Hold at FF passes (+4 ps, slice-spine
+  +30 ps against 1.0's +29.6 ps), and both shift-mode corners pass.
 
 ``doc/images/pdcch_top_eco_final.png`` is the ECO'd top's DEF drawn by
 ``make eco-picture``.
@@ -236,3 +259,8 @@ What failed or went unchecked
   (frozen check).
 - ``make signoff`` from a clean checkout with the ECO level, the ECO level's
   ``--release`` run and the 1.1 hand-off views were not run.
+- The ECO's flat timing misses setup at SS by 27 ps on slice-spine paths.
+- The ECO spends 1.5 ps of the top's hold margin at FF and 0.8 ps of the
+  port-register skew margin; both still pass.
+- The ECO level's record check fails until a run with ``--record`` writes its
+  row; none was made while the level misses.
