@@ -264,3 +264,9 @@ What failed or went unchecked
   port-register skew margin; both still pass.
 - The ECO level's record check fails until a run with ``--record`` writes its
   row; none was made while the level misses.
+- Mutants of the ECO level's whole run: 27 of 30 caught (90%) and 17 of 20
+  control mutants (85%), above the limits. Six survive, none in the ECO's
+  change, and none has a better test or an argument yet: the loops'
+  accumulator sum (mutant 1), a CORDIC iteration (8), the smoother's
+  ``noise_done`` (15), the reader's ``full_pass`` (94), the loops' report
+  reset (103) and the slice control's status address (111).
