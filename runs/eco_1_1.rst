@@ -223,7 +223,7 @@ router stopped, for want of progress.
 +----------------------------------------------+--------------+--------------+
 | the router's routed repair on the ECO'd      | 732 on 711   | 6,470 left;  |
 | database, every cell held in place and size, | nets         | the repair   |
-| spacers out of the centre box               |              | undid its    |
+| spacers out of the centre box                |              | undid its    |
 |                                              |              | rounds       |
 +----------------------------------------------+--------------+--------------+
 
