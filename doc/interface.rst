@@ -107,7 +107,10 @@ Inside a burst the design holds ``re<n>_ready`` low only while the common
 phase round trip runs (between the passes), at sc 0 of an owned RB in the full
 pass until two LLR credits are free (which happens only when ``llr_tready`` holds
 the output), and, with fewer than four lanes, for ``4/LANES - 1`` cycles after
-every beat.
+every beat. The spine's input register and skid entry and the slice's port
+register and three-entry skid buffer hold up to six beats, so each of these
+stalls reaches the pins up to six beats after its point, and beats are taken
+back to back until those registers are full.
 
 LLR output
 ----------
@@ -120,8 +123,10 @@ no slice waits for credits. Every output is driven by a register through at
 most a 2:1 multiplexer whose select is a register. ``llr_tready`` reaches 18
 one-bit flops and no clock gate.
 
-While ``llr_tready`` is low the spine takes up to 8 beats of each slice and
-two more in its output registers. A slice then holds ``re<n>_ready`` low at sc 0
+While ``llr_tready`` is low the spine takes up to 8 beats of each slice (6 from
+a slice whose last reserved REG needs the first pilot of the next RB, because
+its reader holds that pilot back until credits return) and two more in its
+output registers. A slice then holds ``re<n>_ready`` low at sc 0
 of its next owned RB of the full pass. ``llr_tvalid`` is low while ``rst_n`` is
 low, and ``llr_tdata``, ``llr_tkeep``, ``llr_tlast`` and ``llr_tuser`` are zero
 from the fifth ``clk`` edge after ``rst_n`` falls until the first beat.
@@ -143,7 +148,8 @@ Ordering rules where requests meet
   forwards after the broadcast, and never inside a symbol. ``COMMIT.busy`` falls
   when the broadcast is complete. To make a commit take effect at symbol N,
   software completes it after command N-1 has left the input register
-  (``beam_ready`` high again) and before it sends command N.
+  (``beam_ready`` high again) and before it sends command N. The loop update
+  that follows a symbol's release uses the gains that the symbol ran with.
 - APB read of a status register while it updates. Status is copied to the
   ``pclk`` domain as one snapshot, so a read returns either the old or the new
   value of the whole register. A write of 1 to a ``STATUS`` bit in the same
@@ -161,11 +167,12 @@ pulse shorter than a ``clk`` cycle. Each core synchronizer holds its output low
 for at least five ``clk`` edges after ``rst_n`` falls, and the reset then runs
 through the pipeline while every ready output stays low. The clock need not run
 while ``rst_n`` is low, and the five edges follow once it runs. ``presetn`` must
-be held low for at least 2 ``pclk`` cycles.
+be held low for at least 2 ``pclk`` cycles. At power-up, ``presetn`` is released
+only after ``clk`` has run ten edges with ``rst_n`` low.
 
 ``rst_n`` alone clears every core register of the spine and the slices: history
 counts, beam state, loop filters, shadow configuration, FIFOs and status. The
-APB registers keep their contents. After the core leaves reset it requests a full
+APB registers keep their contents and ``STATUS`` keeps its bits. After the core leaves reset it requests a full
 commit through the ``pclk`` domain. ``beam_ready`` and every ``re<n>_ready`` stay
 low until that commit has reached the spine and all four slices. ``llr_tvalid``
 is low throughout.
@@ -173,15 +180,17 @@ is low throughout.
 ``presetn`` alone clears the APB registers and the ``pclk`` side of both
 crossings. The request falls at once and the configuration registers clear four
 ``pclk`` cycles later, so that a capture under way still sees the old values.
-The core keeps running on its shadow copy. A commit whose broadcast to the slices
+The core keeps running on its shadow copy. The first read of ``SYMBOLS``,
+``NOISE_c`` or ``BEAM_b`` after it returns the core's value. A commit whose broadcast to the slices
 has not started when the request falls is cancelled, and one whose broadcast has
 started completes. An APB reset therefore never commits reset values. ``apb_pready`` is low while the ``pclk`` domain is in
 reset, so no APB transfer completes.
 
-(release 1.1) The configuration error bits of ``STATUS`` are set at the end of
-the first ``pclk`` cycle in which the commit request is high, that is at the
-second ``pclk`` edge after the request is raised, from the registers as they
-stand in that cycle. ``presetn`` clears them with the other ``STATUS`` bits.
+(release 1.1) With no commit under way, the configuration error bits of
+``STATUS`` are set at the second ``pclk`` edge after the edge that completes
+the ``COMMIT`` write, from the registers as they stand just before that edge. A
+W1C write that completes at that edge leaves them set, and one that completes
+an edge later clears them. ``presetn`` clears them with the other ``STATUS`` bits.
 If ``presetn`` asserts before that edge, the request falls and the commit is
 not checked; if it asserts after it, the bits that were set are cleared. Either
 way a commit whose handshake ``presetn`` cuts reports nothing, even when its

@@ -207,8 +207,10 @@ synthesizes to 45,325 cells and 16,103 flops instead of 51,995 and 20,418.
 Nothing else needs depth. The four slices together produce at most eight beats
 in ``P`` cycles, a third of the output's one beat a cycle at two lanes and two
 thirds at four. While ``llr_tready`` is low the output pair and the FIFOs fill
-up to the credits, and each reader then holds ``re_ready`` low at sc 0 of its
-next owned RB. That stall needs only the two credits of one REG.
+up to the credits, or two beats short for a slice whose last reserved REG needs
+the first pilot of the next RB (6 of 8 at two lanes, 10 of 12 at four), because
+its reader holds that pilot back until credits return. Each reader then holds
+``re_ready`` low at sc 0 of its next owned RB. That stall needs only the two credits of one REG.
 
 Core reset
 ----------

@@ -529,8 +529,10 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB registers. Each is asserted
 asynchronously and released through ``reset_sync`` on its clock. All other
 flops reset synchronously from the synchronized reset, because ASAP7's scan
-flops have no asynchronous reset. The clocks must therefore run while a
-reset is asserted.
+flops have no asynchronous reset. A core reset still needs no running clock,
+because the synchronizers hold it for five edges once ``clk`` runs. The one
+limit is the order at power-up: ``presetn`` is released only after ``clk`` has
+run ten edges with ``rst_n`` low.
 
 - The slices take ``rst_n`` from the spine's synchronizer through a pipeline,
   so it is synchronous at the slice. The spine's pipeline is one stage longer,
@@ -567,7 +569,8 @@ the derotator, the eight-beam tracking accumulators and the spine's LLR FIFOs.
 +-------------------------+---------------+---------------+---------------+
 
 We set ``LANES = 2``, which comes nearest 290,000. At two lanes a symbol takes
-4,047 cycles, 2,024 when normalized to four lanes, within the limit of 2,100.
+4,067 cycles in the top's sign-off run of release 1.0, 2,034 when normalized to
+four lanes, within the limit of 2,100.
 The spine was synthesized once at four lanes; only the depth of its LLR FIFOs
 depends on ``LANES``. All counts include the memories and clock gates and come from
 synthesis before scan insertion.
