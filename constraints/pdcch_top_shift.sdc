@@ -25,9 +25,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST PINS
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: clock gates open and the reset synchronizers bypassed.
+# Shift mode: clock gates open and the reset synchronizers bypassed. scan_en is left free, because the tester
+# toggles it between shift and capture, so its paths to every scan enable and clock gate test enable are timed
+# here with the other inputs, and every flop is timed on both its data and its scan input.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
