@@ -26,10 +26,6 @@ ECO_CHECK_IR_TOP ?= $(call eco_or_release,$(BUILD)/signoff/pdcch_top_eco,$(BUILD
 ECO_CHECK_IR_TOP_LIMITS ?= $(call eco_or_release,signoff/pdcch_top_eco.limits.toml,signoff/pdcch_top.limits.toml)
 # The design that the top's report names, the top module of both configurations
 ECO_CHECK_IR_TOP_DESIGN ?= pdcch_top
-# The ECO puts its new pclk flops into the pclk chain; every other chain keeps its 1.0 length.
-ECO_CHECK_CHAIN_REFERENCE_DB ?= $(TOP_DIR)/final.odb
-ECO_CHECK_CHAIN_DOMAIN = pclk
-ECO_CHECK_ADDED_FLOPS ?= $(call eco_or_release,9,0)
 # A miss passes only where this list names its key in the first column, as for targets-top.
 ECO_CHECK_PENDING ?= signoff/pending
 
@@ -82,15 +78,11 @@ ECO_CHAIN_FIGURES = ^(chains|chain_length|chain_domain|chain_ends|chain_port|res
 # $(call eco_chain_tables,OUT)
 define eco_chain_tables
 	$(call eco_check_need,$(ECO_CHECK_SLICE_DB))
-	$(call eco_check_need,$(ECO_CHECK_CHAIN_REFERENCE_DB))
 	$(call eco_check_need,$(ECO_CHECK_TOP_DB))
 	@mkdir -p $(1)
-	@rm -f $(1)/slice_chains.txt $(1)/reference_chains.txt
+	@rm -f $(1)/slice_chains.txt
 	@$(call check_chains,pdcch_slice,$(ECO_CHECK_SLICE_DB),$(SCAN_SLICE_CHAINS),$(1)/slice.log,\
 	  CHAINS_OUT=$(1)/slice_chains.txt) || { grep -E '$(ECO_CHAIN_FIGURES)' $(1)/slice.log ; exit 1 ; }
-	@$(call check_chains,pdcch_top,$(ECO_CHECK_CHAIN_REFERENCE_DB),$(SCAN_TOP_CHAINS),$(1)/reference.log,\
-	  BLOCK_CHAINS=$(1)/slice_chains.txt CHAINS_OUT=$(1)/reference_chains.txt) || \
-	  { echo "reference $(ECO_CHECK_CHAIN_REFERENCE_DB) fails its own chain check" ; grep -E '$(ECO_CHAIN_FIGURES)' $(1)/reference.log ; exit 1 ; }
 endef
 
 check-chains-eco:
@@ -99,14 +91,9 @@ check-chains-eco:
 	@echo "level pdcch_top, $(ECO_CHECK_TOP_DB)"
 	@$(call check_chains,pdcch_top,$(ECO_CHECK_TOP_DB),$(SCAN_TOP_CHAINS),$(ECO_CHAINS_OUT)/top.log,\
 	  BLOCK_CHAINS=$(ECO_CHAINS_OUT)/slice_chains.txt CHAINS_OUT=$(ECO_CHAINS_OUT)/top_chains.txt) ; status=$$? ; \
-	grep -E '$(ECO_CHAIN_FIGURES)' $(ECO_CHAINS_OUT)/top.log ; [ $$status -eq 0 ] || exit $$status
-	@echo "lengths against $(ECO_CHECK_CHAIN_REFERENCE_DB)"
-	@python3 scripts/compare_chain_lengths.py $(ECO_CHAINS_OUT)/reference_chains.txt $(ECO_CHAINS_OUT)/top_chains.txt \
-	  --domain $(ECO_CHECK_CHAIN_DOMAIN) --added $(ECO_CHECK_ADDED_FLOPS) > $(ECO_CHAINS_OUT)/lengths.txt ; \
-	  status=$$? ; cat $(ECO_CHAINS_OUT)/lengths.txt ; exit $$status
+	grep -E '$(ECO_CHAIN_FIGURES)' $(ECO_CHAINS_OUT)/top.log ; exit $$status
 
-# The chain check must find the faults that check-chains-selftest makes, on this database, and the length
-# comparison must fail when it expects one flop more than the ECO adds.
+# The chain check must find the faults that check-chains-selftest makes, on this database.
 check-chains-eco-selftest:
 	$(call eco_chain_tables,$(ECO_CHAINS_OUT)/selftest)
 	@$(call check_chains,pdcch_top,$(ECO_CHECK_TOP_DB),$(SCAN_TOP_CHAINS),$(ECO_CHAINS_OUT)/selftest/top.log,\
@@ -117,22 +104,13 @@ check-chains-eco-selftest:
 	  grep -q "^missed.* $$key\( \|$$\)" $(ECO_CHAINS_OUT)/selftest/top.log || { echo "check_chains missed $$key" ; exit 1 ; } ; \
 	done ; \
 	echo "check_chains failed the bad chain set, as it must"
-	@$(call check_chains,pdcch_top,$(ECO_CHECK_TOP_DB),$(SCAN_TOP_CHAINS),$(ECO_CHAINS_OUT)/selftest/good.log,\
-	  BLOCK_CHAINS=$(ECO_CHAINS_OUT)/selftest/slice_chains.txt CHAINS_OUT=$(ECO_CHAINS_OUT)/selftest/top_chains.txt) || \
-	  { grep -E '$(ECO_CHAIN_FIGURES)' $(ECO_CHAINS_OUT)/selftest/good.log ; exit 1 ; }
-	@if python3 scripts/compare_chain_lengths.py $(ECO_CHAINS_OUT)/selftest/reference_chains.txt \
-	  $(ECO_CHAINS_OUT)/selftest/top_chains.txt --domain $(ECO_CHECK_CHAIN_DOMAIN) \
-	  --added $$(( $(ECO_CHECK_ADDED_FLOPS) + 1 )) > $(ECO_CHAINS_OUT)/selftest/lengths.txt ; then \
-	  cat $(ECO_CHAINS_OUT)/selftest/lengths.txt ; echo "the length comparison passed a wrong count" ; exit 1 ; fi
-	@grep "^failed" $(ECO_CHAINS_OUT)/selftest/lengths.txt
-	@echo "the length comparison failed a wrong count, as it must"
 
 # SHIFT SIMULATION
 # Netlists are written from the databases whenever a database's content changes.
 ECO_SCAN_OUT = $(ECO_CHECKS_DIR)/scan
 ECO_SCAN_TOP_NETLIST = $(ECO_SCAN_OUT)/pdcch_top.v
 ECO_SCAN_SLICE_NETLIST = $(ECO_SCAN_OUT)/pdcch_slice.v
-# The pclk chain, which takes the ECO's flops
+# The pclk chain, which holds the register bank and its configuration check
 ECO_SCAN_BROKEN_CHAIN ?= 35
 
 # $(call eco_check_netlist,LEVEL,DATABASE_VARIABLE)

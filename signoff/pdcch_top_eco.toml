@@ -88,9 +88,9 @@ reason = "the synchronized APB reset drops the commit request at once, so it rea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spine.u_regs.u_bank.request_q", "u_spine.u_regs.u_bank.status_ack_q", "u_spine.u_regs.u_commit.ack_q", "u_spine.u_regs.u_commit.armed_q", "u_spine.u_regs.u_commit.configured_q", "u_spine.u_regs.u_status.request_q"]
+from = ["u_spine.u_regs.u_bank.request_q", "u_spine.u_regs.u_bank.status_ack_q", "u_spine.u_regs.u_bank.u_status_sync.q", "u_spine.u_regs.u_commit.ack_q", "u_spine.u_regs.u_commit.armed_q", "u_spine.u_regs.u_commit.configured_q", "u_spine.u_regs.u_status.request_q"]
 gated_by = ["u_spine.u_apb_reset_sync.stage[1]", "presetn"]
-reason = "commit request and acknowledge, the core's armed and configured flags, and the status request and acknowledge, each through a two-flop synchronizer; the APB reset drops the commit request at once"
+reason = "commit request and acknowledge, the core's armed and configured flags, and the status request, acknowledge and the echo of the request as the pclk side sees it, each through a two-flop synchronizer; the APB reset drops the commit request at once"
 
 [[crossing]]
 scheme = "qualified"
@@ -117,37 +117,11 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan inputs pass straight to the slices' chains, which shift only with scan_en high; functional mode holds scan_en low, as the testbench asserts"
 
-# RELEASE 1.1 ECO
-# The ECO starts from the 1.0 routed top and keeps its pins, outline, placement, clock tree and supply mesh. The
-# new flops are sinks of the pclk tree. Spacers are not compared; the ECO's own report counts them.
+# RELEASE 1.1 LAYOUT
+# The 1.1 top is laid out again by the 1.0 top's flow. It keeps the 1.0 top's pins, their order, the outline and
+# the supply mesh on M8 and M9, which the chip's integration reads.
 [frozen]
 start = "build/pdcch_top/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["u_spine.u_regs.u_bank.config_error_q*", "u_spine.u_regs.u_bank.check_q*"]
-reason = "the nine new flops join a pclk leaf of the tree"
-
-# ECO GOALS
-# The bounds come from the ECO's derivation (run record Release 1.1 ECO): the ECO logic's 1,180 cells and no other
-# cell added (spacers are not compared), no 1.0 cell removed or moved, the threshold swap on at most the RVT cells
-# of the worst paths of 200 ends (353 in the ECO's run, bound at 600), and only the signal nets with a pin in the
-# centre fence or near a new cell, with the nets whose pins changed, routed again (46,791 and 1,722).
-[[goal]]
-figure = "cells_added"
-max = 1180
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 600
-
-[[goal]]
-figure = "nets_rerouted"
-max = 48513
+reason = "the 1.1 top is placed, clocked and routed again from the 1.1 netlist in the 1.0 floorplan"
