@@ -76,3 +76,6 @@ set_output_delay -max 5000 {*}$apb_outside [get_ports {scan_out[35]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[35]}]
 set_input_delay -max 5000 {*}$core_outside [get_ports {scan_en test_mode}]
 set_input_delay -min 0 {*}$core_outside [get_ports {scan_en test_mode}]
+# scan_en also reaches the pclk chain, and hold is void between the two clocks, so it is timed against pclk too.
+set_input_delay -max 5000 {*}$apb_outside -add_delay [get_ports scan_en]
+set_input_delay -min 0 {*}$apb_outside -add_delay [get_ports scan_en]

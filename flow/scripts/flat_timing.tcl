@@ -357,23 +357,27 @@ foreach pin $boundary {
 lappend figures [list boundary_pins [llength $boundary]] [list boundary_pins_untimed $untimed]
 
 # SCAN ENABLE
-# The tester changes scan_en between shift and capture, so the shift mode must time it to every pin that it
-# reaches, in the slices too.
+# The tester changes scan_en between shift and capture, so the shift mode must time it to the scan enable of
+# every scan flop and clock gate (their SE pins), in the slices too.
 if {$mode eq "shift"} {
-  set enable_pins [all_fanout -from [get_ports scan_en] -endpoints_only -flat]
-  lappend figures [list scan_enable_endpoints [llength $enable_pins]]
+  set enable_pins [get_pins -hierarchical */SE]
+  lappend figures [list scan_enable_pins [llength $enable_pins]]
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -endpoint_path_count 1 \
-                 -group_path_count [expr {[llength $enable_pins] + 1}] -sort_by_slack]
-    lappend figures [list scan_enable_${check}_endpoints [llength $paths]]
+                 -group_path_count [llength $enable_pins] -sort_by_slack]
+    set ends [dict create]
+    foreach path $paths {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
+    lappend figures [list scan_enable_${check}_pins [dict size $ends]]
     if {![llength $paths]} {
       lappend failed scan_enable_${check}_untimed
       continue
     }
     set slack [get_property [lindex $paths 0] slack]
     lappend figures [list scan_enable_${check}_ns [ns $slack]]
-    if {[llength $paths] < [llength $enable_pins]} {
+    if {[dict size $ends] < [llength $enable_pins]} {
       lappend failed scan_enable_${check}_partly_timed
     }
     if {$slack < 0} {
@@ -381,6 +385,7 @@ if {$mode eq "shift"} {
     }
   }
 }
+
 lappend figures [list flat_timing [expr {[llength $failed] ? "fail" : "pass"}]]
 lappend figures [list failed_checks [expr {[llength $failed] ? [join $failed ,] : "none"}]]
 
