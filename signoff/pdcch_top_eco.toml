@@ -87,6 +87,13 @@ modes = ["func"]
 reason = "the synchronized APB reset drops the commit request at once, so it reaches the request's synchronizer beside the request itself"
 
 [[crossing]]
+scheme = "reset"
+from = ["presetn", "u_spine.u_apb_reset_sync.stage[1]"]
+to = ["u_spine.u_regs.u_commit.u_request_sync.meta"]
+modes = ["shift"]
+reason = "in the shift mode test_mode passes presetn straight through its synchronizer, and the drop of the commit request reaches the request's synchronizer as in the functional mode; the tester holds presetn steady while it shifts"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_regs.u_bank.request_q", "u_spine.u_regs.u_bank.status_ack_q", "u_spine.u_regs.u_bank.u_status_sync.q", "u_spine.u_regs.u_commit.ack_q", "u_spine.u_regs.u_commit.armed_q", "u_spine.u_regs.u_commit.configured_q", "u_spine.u_regs.u_status.request_q"]
 gated_by = ["u_spine.u_apb_reset_sync.stage[1]", "presetn"]
