@@ -76,12 +76,12 @@
       "+case=coresets3",
       "+case=durations,config_bounds",
       "+case=edges,config_overlap",
-      "+case=burst_length",
-      "+case=withheld",
+      "+case=burst_length,corr_tag,round_trip",
+      "+case=withheld,timeout_short,timeout_short_all",
       "+case=pressure",
-      "+case=reset_core,reset_pulse,config_reset_core",
+      "+case=reset_core,reset_pulse,config_reset_core,snapshot_reset",
       "+case=reset_apb,apb_clear,config_reset_apb",
-      "+case=commit,config_clear",
+      "+case=commit,config_clear,commit_stream",
       "+case=registers,version",
       "+case=phase_limits,doppler"
     ]
