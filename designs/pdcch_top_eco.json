@@ -77,7 +77,7 @@
       "+case=durations,config_bounds",
       "+case=edges,config_overlap",
       "+case=burst_length,corr_tag,round_trip",
-      "+case=withheld,timeout_short,timeout_short_all",
+      "+case=withheld,timeout_short,timeout_short_all,timeout_stream",
       "+case=pressure",
       "+case=reset_core,reset_pulse,config_reset_core,snapshot_reset",
       "+case=reset_apb,apb_clear,config_reset_apb",

@@ -76,7 +76,7 @@
 +``+case=commit,config_clear,commit_stream``,
 +``+case=reset_core,reset_pulse,config_reset_core,snapshot_reset``,
 +``+case=reset_apb,apb_clear,config_reset_apb``, ``+case=registers,version``,
-+``+case=withheld,timeout_short,timeout_short_all`` and
++``+case=withheld,timeout_short,timeout_short_all,timeout_stream`` and
 +``+case=burst_length,corr_tag,round_trip``.
  
  +------------------------+------------------------------------------------------------+
