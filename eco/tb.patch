@@ -59,10 +59,10 @@
 +  ``pclk`` side sees a new status request, in place of the next ``pclk`` edge.
 +  That edge comes one ``pclk`` cycle before the capture.
 +- ``BEAM_STREAM`` offers the next data ops, which must all be ``BEAM``, back to
-+  back in the background: each command is on ``beam_data`` from the cycle after
-+  the previous one was taken, with ``beam_valid`` held high, and the ops after
-+  the stream run at once. ``BEAM``, ``BEAM_NOWAIT``, ``BEAM_EMPTY`` and ``END``
-+  wait for the stream to end first.
++  back in the background. Each command goes onto ``beam_data`` at the falling
++  edge after the previous one was taken, so ``beam_valid`` stays high, and the
++  ops after the stream run at once. ``BEAM``, ``BEAM_NOWAIT``, ``BEAM_EMPTY``
++  and ``END`` wait for the stream to end first.
  
  Runs
  ----
@@ -353,7 +353,7 @@
      segment_beats = 0;
      llr_pending = 1'b0;
      llr_pending_beat = '0;
-@@ -1052,3 +1159,29 @@
+@@ -1052,3 +1159,32 @@
    end
  
  endmodule
@@ -366,6 +366,9 @@
 +  input logic         ack,
 +  input logic [635:0] snapshot
 +);
++
++  timeunit 1ns;
++  timeprecision 1ps;
 +
 +  logic [635:0] previous;
 +
