@@ -6,14 +6,14 @@ Release 1.1 adds the configuration error bits (``STATUS`` 23:16) and the
 and model, made by ``eco/tb.patch`` and ``eco/model.patch``. The copy's
 generator writes every case again into ``build/pdcch_top_eco/src/tests/cases``,
 so the 1.0 cases run there with the 1.1 model's register reads, and it adds the
-six cases below. Their folders in ``tests/cases`` are that generator's output,
-which ``make eco-cases-check`` holds them to. The 1.0 level never runs them, and
-the 1.0 model's own check still passes with them present.
+thirteen cases below. Their folders in ``tests/cases`` are that generator's
+output, which ``make eco-cases-check`` holds them to. The 1.0 level never runs
+them, and the 1.0 model's own check still passes with them present.
 
 Bench and model
 ---------------
 
-The patched bench differs from the 1.0 one in four ways:
+The patched bench differs from the 1.0 one in these ways:
 
 - It reads its cases from the ECO copy.
 - ``apb_pslverr`` must be low at 0x01C.
@@ -23,7 +23,18 @@ The patched bench differs from the 1.0 one in four ways:
   the first rising ``pclk`` edge after the release.
 - Two ops are added. ``APB_GAP`` (0x12) leaves the bus idle for a number of
   ``pclk`` cycles after an access, and ``POLL`` (0x13) reads an address until
-  it returns the given value.
+  it returns the given value, failing the run after the number of reads in its
+  argument when that is not 0.
+- ``STATUS_EDGE`` (0x14) makes the next timed reset count from the ``pclk``
+  edge at which the ``pclk`` side sees a new status request, one ``pclk`` cycle
+  before it takes the snapshot.
+- ``BEAM_STREAM`` (0x15) offers the ``BEAM`` ops that follow it back to back,
+  with ``beam_valid`` held high, while the later ops run.
+- A checker bound to ``spine_regs_bank`` fails the run when the core's status
+  snapshot changes while the ``pclk`` side has seen the request and not yet
+  taken it. It is bound by module name, so a gate-level netlist, whose
+  hierarchy is flat, runs without it, and ``STATUS_EDGE`` then counts from the
+  next ``pclk`` edge.
 
 The model checks every commit against the carrier, slot and overlap rules as
 the Interface specification's "Configuration check (release 1.1)" section gives
@@ -109,6 +120,75 @@ Cases
 |                   | first ``pclk`` cycle after an APB reset and after a core  |
 |                   | reset                                                     |
 +-------------------+-----------------------------------------------------------+
+| timeout_short     | ``CPE_TIMEOUT`` of 2, 1 and 0, one symbol each, on        |
+|                   | carrier 0 (G 1, slice 0) and carrier 2 (G 2, slice 1),    |
+|                   | bursts offered from one cycle. Both slices are timed out, |
+|                   | their sums count as zero, ``STATUS`` bits 8 and 10 are    |
+|                   | set and the LLRs follow                                   |
++-------------------+-----------------------------------------------------------+
+| timeout_short_all | ``CPE_TIMEOUT`` of 2 with all eight carriers at G 11, so  |
+|                   | every slice is timed out and ``STATUS`` reads 0xFF00      |
++-------------------+-----------------------------------------------------------+
+| timeout_stream    | ``CPE_TIMEOUT`` from 12 down to 0, each over three        |
+|                   | streamed symbols. Symbol 1 is released by the timeout     |
+|                   | with slice 0's sums in and slice 2's missing, and symbol  |
+|                   | 2, of slice 0 alone, opens in the next cycle              |
++-------------------+-----------------------------------------------------------+
+| round_trip        | ``CPE_TIMEOUT`` swept from 76 down to 50, one symbol each |
+|                   | from idle, on carriers 0 and 5 with two occasions of      |
+|                   | history, across the arrival of both slices' sums and on   |
+|                   | to where they reach the spine as the correction reaches   |
+|                   | slice 0 (55 here)                                         |
++-------------------+-----------------------------------------------------------+
+| corr_tag          | Slice 0 held at the first beat of its third burst for     |
+|                   | 1,500 cycles against a ``CPE_TIMEOUT`` of 400. The next   |
+|                   | command has no active carrier and is released at once, so |
+|                   | its correction reaches slice 0 in the pilot pass, which   |
+|                   | must ignore it                                            |
++-------------------+-----------------------------------------------------------+
+| commit_stream     | 400 commands of empty symbols (1 to 13) streamed back to  |
+|                   | back, a commit written 2,000 cycles in, which must        |
+|                   | complete within 20 reads of ``COMMIT``, and a symbol 0    |
+|                   | after the stream on the committed ``LLR_SHIFT``           |
++-------------------+-----------------------------------------------------------+
+| snapshot_reset    | 20 empty symbols, then ``rst_n`` low for four ``clk``     |
+|                   | cycles from 8 and from 4 ``clk`` cycles after the         |
+|                   | ``pclk`` edge that sees a status request. The bound       |
+|                   | checker holds the snapshot still until it is taken.       |
+|                   | ``SYMBOLS`` reads 20 before each reset and 0 once 200     |
+|                   | cycles have passed after it                               |
++-------------------+-----------------------------------------------------------+
+
+Expectations of the timeout cases
+---------------------------------
+
+A release by ``CPE_TIMEOUT`` takes the sums that have reached the spine by
+then, and the model does not hold the cycles. Each case therefore either leaves
+the outcome beyond doubt or tells the model what it is:
+
+- timeout_short and timeout_short_all. A timeout of 2 or less ends before any
+  pilot pass can (18 beats, 36 cycles at two lanes), so every active slice is
+  late and every active carrier sets its bit.
+- corr_tag. Slice 1's sums reach the spine about 130 cycles after the command
+  is forwarded, and the timeout of 400 counts from later still. Slice 0 is
+  held for 1,500 cycles.
+- timeout_stream. Slice 0 sends the sums of symbol 1 about 300 cycles before
+  slice 2 starts that symbol, and slice 2's pilot pass is 72 cycles long
+  against a timeout of 12 or less. Slice 0 sends the sums of symbol 2 before
+  slice 2 starts it, so symbol 2 is released by their arrival.
+- round_trip. Both slices' sums reach the spine in one cycle, 130 cycles after
+  the open. The generator is told that the release takes them at a timeout of
+  70 and above and misses both below (``ROUND_TRIP_IN_TIME``), as the RTL
+  gave it. The ``STATUS`` read after each symbol checks the bits of carriers 0
+  and 5 against that, so a release one cycle earlier or later than the RTL
+  showed fails there.
+
+Each symbol's ``STATUS`` read checks the timeout bits that follow. The cases
+do not check the cycle of a release by the timeout. The bench cannot see a
+slice start a symbol, and the spine's assertion ``a_release_in_time`` only
+bounds the release from above. A release before the slices have started is
+caught by timeout_short, because the slices then wait for a correction that
+has passed.
 
 Regenerated with the 1.1 model, two files of the 1.0 cases change: the
 registers case reads 0x00010001 at 0x01C, and the edges case reads ``STATUS``
@@ -121,21 +201,30 @@ Runs
 The new cases share runs with 1.0 cases of the same kind, so the bench keeps
 its twelve runs.
 
-+----------------------------------------------------+-------------------+
-| Run                                                | New case          |
-+====================================================+===================+
-| ``+case=durations,config_bounds``                  | config_bounds     |
-+----------------------------------------------------+-------------------+
-| ``+case=edges,config_overlap``                     | config_overlap    |
-+----------------------------------------------------+-------------------+
-| ``+case=commit,config_clear``                      | config_clear      |
-+----------------------------------------------------+-------------------+
-| ``+case=reset_apb,apb_clear,config_reset_apb``     | config_reset_apb  |
-+----------------------------------------------------+-------------------+
-| ``+case=reset_core,reset_pulse,config_reset_core`` | config_reset_core |
-+----------------------------------------------------+-------------------+
-| ``+case=registers,version``                        | version           |
-+----------------------------------------------------+-------------------+
++-------------------------------------------------------------------+-------------------+
+| Run                                                               | New cases         |
++===================================================================+===================+
+| ``+case=durations,config_bounds``                                 | config_bounds     |
++-------------------------------------------------------------------+-------------------+
+| ``+case=edges,config_overlap``                                    | config_overlap    |
++-------------------------------------------------------------------+-------------------+
+| ``+case=commit,config_clear,commit_stream``                       | config_clear,     |
+|                                                                   | commit_stream     |
++-------------------------------------------------------------------+-------------------+
+| ``+case=reset_apb,apb_clear,config_reset_apb``                    | config_reset_apb  |
++-------------------------------------------------------------------+-------------------+
+| ``+case=reset_core,reset_pulse,config_reset_core,snapshot_reset`` | config_reset_core,|
+|                                                                   | snapshot_reset    |
++-------------------------------------------------------------------+-------------------+
+| ``+case=registers,version``                                       | version           |
++-------------------------------------------------------------------+-------------------+
+| ``+case=withheld,timeout_short,timeout_short_all,timeout_stream`` | timeout_short,    |
+|                                                                   | timeout_short_all,|
+|                                                                   | timeout_stream    |
++-------------------------------------------------------------------+-------------------+
+| ``+case=burst_length,corr_tag,round_trip``                        | corr_tag,         |
+|                                                                   | round_trip        |
++-------------------------------------------------------------------+-------------------+
 
 ``make eco-four-state`` runs the same twelve in the four-state simulator, from
 a folder whose design file is the ECO level's.
@@ -169,6 +258,15 @@ We ran every new check once on an input that must fail it, and it failed there:
   carrier bits in reverse order, G above 11 and duration 0 taken as enabled,
   and the automatic commit left unchecked. The six new cases caught every one
   of them.
+- The seven cases of the CPE timeout, the commit stream and the status
+  crossing fail on the 1.1 RTL before its four mends, in both simulators, and
+  pass after them. The run record "Release 1.1 tests of four RTL faults" gives
+  the lines. The bound checker also fails reset_core there, 170 ns after its
+  core reset, where the handshake runs out of step after the reset and each
+  snapshot is loaded a few ns after the ``pclk`` side sees the request.
+- In scratch copies of snapshot_reset, resets placed 10 to 14 ``clk`` cycles
+  after the ``pclk`` edge come after the capture, and the run passes on both
+  RTLs, so the checker does not fire on a reload that follows the capture.
 
 Misses found and mended
 -----------------------
