@@ -174,15 +174,15 @@
  
 +  task automatic poll_register(input logic [11:0] address, input logic [31:0] expected, input int limit);
 +    logic [31:0] value;
-+    int          polls;
-+    polls = 0;
++    int          reads;
 +    apb_access(1'b0, address, 32'h0, value, 1'b0);
++    reads = 1;
 +    while (value !== expected) begin
-+      polls++;
-+      if (polls >= limit)
-+        fail($sformatf("0x%03h still reads %08h after %0d reads, expected %08h", address, value, limit,
++      if (reads >= limit)
++        fail($sformatf("0x%03h still reads %08h after %0d reads, expected %08h", address, value, reads,
 +                       expected));
 +      apb_access(1'b0, address, 32'h0, value, 1'b0);
++      reads++;
 +    end
 +  endtask
 +

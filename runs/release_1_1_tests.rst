@@ -141,11 +141,11 @@ The twelve runs of the design file:
 +-----------------------------------------+--------------------------------+--------------------------------+
 | Command                                 | Before the mends               | After                          |
 +=========================================+================================+================================+
-| ``Vpdcch_tb +case=RUN``, each run       | 8 pass. The burst_length,      | 12 pass, the longest in 9.5 s  |
-|                                         | withheld, reset_core and       | (the withheld run)             |
+| ``Vpdcch_tb +case=RUN``, each run       | 8 pass. The burst_length,      | 12 pass, each in 11 s or less  |
+|                                         | withheld, reset_core and       |                                |
 |                                         | commit runs fail as above      |                                |
 +-----------------------------------------+--------------------------------+--------------------------------+
-| ``make eco-four-state ECO_SIM_CPUS=0-3``| 8 pass, the same four fail     | 12 pass in 46 s                |
+| ``make eco-four-state ECO_SIM_CPUS=0-3``| 8 pass, the same four fail     | 12 pass in 55 s                |
 +-----------------------------------------+--------------------------------+--------------------------------+
 
 The twelve Verilator runs also pass on the mended RTL from random and all-ones
