@@ -65,7 +65,8 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/synth/
 # thread count.
 ECO_FOUR_STATE = $(ECO_DIR)/four_state
 ECO_SIM_CPUS ?= 0-2
-ECO_CASES = config_bounds config_overlap config_clear config_reset_apb config_reset_core version
+ECO_CASES = config_bounds config_overlap config_clear config_reset_apb config_reset_core version timeout_short \
+	timeout_short_all timeout_stream corr_tag round_trip commit_stream snapshot_reset
 
 .PHONY: eco-four-state eco-cases-check
 
