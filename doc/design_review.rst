@@ -246,8 +246,9 @@ their plusargs.
        and "set by the time busy falls" cannot all hold.
      - moderate
      - ``presetn`` clears the bits, also for a commit whose handshake it cuts,
-       which then reports nothing. The Resets section says that the bits are
-       set at the second ``pclk`` edge after the request is raised.
+       which then reports nothing. The Resets section gives the edge at which
+       the bits are set, counted from the edge that completes the ``COMMIT``
+       write.
      - ``+case=reset_apb,apb_clear,config_reset_apb``: ``presetn`` before and
        after that edge, with an APB access in the first ``pclk`` cycle after
        the reset; ``+case=reset_core,reset_pulse,config_reset_core`` for
@@ -259,12 +260,13 @@ their plusargs.
        free sites finds none, and bounds on cells added and removed that
        ignore spacers fail.
      - moderate
-     - The ECO removes only the spacers that its new cells cover and fills
-       only the gaps that they leave. The derivation counts spacer sites, and
-       the ECO's report counts spacers apart from logic cells, since the
-       sign-off comparison leaves spacers out.
-     - The ECO level's ``[frozen]`` check and goals in its whole run, and the
-       ECO's own figures (run record *Release 1.1 ECO*).
+     - Release 1.1 also changes the spine's ``clk`` logic, so its top is laid
+       out again by the 1.0 top's flow, which fills the die as a whole. It
+       keeps the 1.0 top's pins, their order, the outline and the M8 and M9
+       mesh. The layout ECO with its spacer derivation, which this replaced, is
+       in the run record *Release 1.1 ECO*.
+     - The release 1.1 level's ``[frozen]`` check against the 1.0 top in its
+       whole run (run record *Release 1.1 fixes and layout*).
    * - E-4
      - With only function and early checks in CI for the ECO level, a landing
        with an unrouted ECO net or a negative-slack path in the new logic
@@ -280,7 +282,7 @@ their plusargs.
        unscanned flops, as unstitched scan flops eight unchained ones.
      - moderate
      - The nine new flops (``config_error_q`` and ``check_q``) are scan flops
-       on ``scan_en``, stitched into the ``pclk`` chain just ahead of
-       ``mismatch_q[0]``.
-     - ``make check-chains-eco`` and ``scan-shift-top-eco`` on the ECO'd
-       top, and shift-mode hold at FF in its whole run.
+       on ``scan_en``, stitched into the ``pclk`` chain by the flow with the
+       bank's other flops.
+     - ``make check-chains-eco`` and ``scan-shift-top-eco`` on the 1.1 top,
+       and shift-mode hold at FF in its whole run.

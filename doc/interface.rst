@@ -146,7 +146,9 @@ Ordering rules where requests meet
   registers at once, and is broadcast to the slices only while no slice holds a
   pending command. It takes effect from the first symbol command that the spine
   forwards after the broadcast, and never inside a symbol. ``COMMIT.busy`` falls
-  when the broadcast is complete. To make a commit take effect at symbol N,
+  when the broadcast is complete. (release 1.1) A captured commit holds back the
+  next forward, so its broadcast starts at the next symbol boundary even while
+  beam commands keep coming. To make a commit take effect at symbol N,
   software completes it after command N-1 has left the input register
   (``beam_ready`` high again) and before it sends command N. The loop update
   that follows a symbol's release uses the gains that the symbol ran with.
