@@ -25,16 +25,8 @@ The patched bench differs from the 1.0 one in these ways:
   ``pclk`` cycles after an access, and ``POLL`` (0x13) reads an address until
   it returns the given value, failing the run after the number of reads in its
   argument when that is not 0.
-- ``STATUS_EDGE`` (0x14) makes the next timed reset count from the ``pclk``
-  edge at which the ``pclk`` side sees a new status request, one ``pclk`` cycle
-  before it takes the snapshot.
 - ``BEAM_STREAM`` (0x15) offers the ``BEAM`` ops that follow it back to back,
   with ``beam_valid`` held high, while the later ops run.
-- A checker bound to ``spine_regs_bank`` fails the run when the core's status
-  snapshot changes while the ``pclk`` side has seen the request and not yet
-  taken it. It is bound by module name, so a gate-level netlist, whose
-  hierarchy is flat, runs without it, and ``STATUS_EDGE`` then counts from the
-  next ``pclk`` edge.
 
 The model checks every commit against the carrier, slot and overlap rules as
 the Interface specification's "Configuration check (release 1.1)" section gives
@@ -151,12 +143,13 @@ Cases
 |                   | complete within 20 reads of ``COMMIT``, and a symbol 0    |
 |                   | after the stream on the committed ``LLR_SHIFT``           |
 +-------------------+-----------------------------------------------------------+
-| snapshot_reset    | 20 empty symbols, then ``rst_n`` low for four ``clk``     |
-|                   | cycles from 8 and from 4 ``clk`` cycles after the         |
-|                   | ``pclk`` edge that sees a status request. The bound       |
-|                   | checker holds the snapshot still until it is taken.       |
-|                   | ``SYMBOLS`` reads 20 before each reset and 0 once 200     |
-|                   | cycles have passed after it                               |
+| snapshot_reset    | 20 empty symbols, then 100 resets of ``rst_n`` for four   |
+|                   | ``clk`` cycles, each from 1 to 100 ``clk`` cycles after a |
+|                   | ``pclk`` edge, across the status handshake. The RTL       |
+|                   | assertion ``a_snapshot_settled`` fails the run if the     |
+|                   | ``pclk`` side takes the snapshot within a ``clk`` cycle   |
+|                   | of a load. ``SYMBOLS`` reads 20 before the resets and 0   |
+|                   | once 200 cycles have passed after them                    |
 +-------------------+-----------------------------------------------------------+
 
 Expectations of the timeout cases
@@ -261,12 +254,7 @@ We ran every new check once on an input that must fail it, and it failed there:
 - The seven cases of the CPE timeout, the commit stream and the status
   crossing fail on the 1.1 RTL before its four mends, in both simulators, and
   pass after them. The run record "Release 1.1 tests of four RTL faults" gives
-  the lines. The bound checker also fails reset_core there, 170 ns after its
-  core reset, where the handshake runs out of step after the reset and each
-  snapshot is loaded a few ns after the ``pclk`` side sees the request.
-- In scratch copies of snapshot_reset, resets placed 10 to 14 ``clk`` cycles
-  after the ``pclk`` edge come after the capture, and the run passes on both
-  RTLs, so the checker does not fire on a reload that follows the capture.
+  the lines.
 
 Misses found and mended
 -----------------------

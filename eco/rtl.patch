@@ -387,3 +387,15 @@ diff -ru a/rtl/spine/spine_regs_status.sv b/rtl/spine/spine_regs_status.sv
      logic snapshot_clk;
  
      clock_gate u_snapshot_gate (
+@@ -148,4 +157,11 @@
+         snap_cls <= beam_cls;
+     end
+ 
++    // CHECKS
++    // The crossing bounds the snapshot's path to the pclk side by one clk period, so the pclk side must not take
++    // it within one clk cycle after a load: its acknowledge, which rises at the edge that takes the snapshot,
++    // must not rise by the next clk edge. A core reset is no exception, so the check runs during reset too.
++    a_snapshot_settled: assert property (@(posedge clk) load === 1'b1 |=> !$rose(status_ack))
++        else $error("spine_regs_status: the pclk side took the status snapshot within one clk cycle of a load");
++
+ endmodule

@@ -77,27 +77,33 @@ The snapshot registers of the core's status unit have no reset and load
 whenever the request is low and the acknowledge is not seen. A core reset
 cleared the request while the ``pclk`` side had seen it and was about to
 capture, and the snapshot reloaded under it. A read cannot show this in RTL
-simulation, because the capture takes the reloaded word whole. The bench now
-holds a checker, bound to ``spine_regs_bank``, that fails the run when the
-snapshot changes while the synchronized request is high and the acknowledge
-low. snapshot_reset pulses ``rst_n`` for four cycles 8 and 4 ``clk`` cycles
-after the ``pclk`` edge that sees a request (``STATUS_EDGE``), with
-``SYMBOLS`` at 20::
+simulation, because the capture takes the reloaded word whole.
+
+A first version of the test was a checker in the bench, bound to
+``spine_regs_bank``, with an op that timed the reset from the ``pclk`` edge
+that sees the request. It failed the run on the unmended RTL::
 
     BENCH FAIL at 1145.481 ns (clk cycle 1690) status snapshot changed while the pclk side is about to take it: SYMBOLS 20 to 0
 
-The same checker also failed the 1.0 case reset_core on this RTL, 170 ns after
-its core reset, where the handshake had fallen out of step::
+The sign-off command's design check refuses a bench that reaches inside the
+design (``bench/inside``), so the check moved into the RTL as the assertion
+``a_snapshot_settled`` of the status unit: the crossing bounds the snapshot's
+path by one ``clk`` period, so the acknowledge, which rises at the ``pclk``
+edge that takes the snapshot, must not rise within one ``clk`` cycle of a
+load. snapshot_reset now sweeps the reset instead of timing it from inside:
+100 resets of four ``clk`` cycles, each 1 to 100 ``clk`` cycles after a
+``pclk`` edge, which spans the handshake of about six ``pclk`` cycles. With
+the assertion added to the RTL before the mend (the load without the echo), it
+fires eight times in the four-state simulator and the run exits 1::
 
-    BENCH FAIL at 1418.037 ns (clk cycle 2092) status snapshot changed while the pclk side is about to take it: SYMBOLS 0 to 1
+    ERROR: rtl/spine/spine_regs_status.sv:165: spine_regs_status: the pclk side took the status snapshot within one clk cycle of a load
+           Time: 1157007  Scope: pdcch_tb.dut.u_spine.u_regs.u_status.a_snapshot_settled
 
 A load now also waits until the ``pclk`` side's synchronized request, echoed
-back to ``clk``, is seen low. Both runs pass. The first version of
-snapshot_reset read ``SYMBOLS`` as 0 right after each reset, which the
-unmended RTL gave only because its capture took the reloaded word. On the
-mended RTL the read returned 0x14, the count before the reset, which the
-specification allows until the next snapshot has crossed, so the case now
-waits 200 cycles before that read.
+back to ``clk``, is seen low, and the run passes. On the mended RTL a read right
+after a reset may return the count from before it, which the specification
+allows until the next snapshot has crossed, so the case reads ``SYMBOLS`` only
+200 cycles after the last reset.
 
 Results
 -------
@@ -123,8 +129,8 @@ Results
 | commit_stream     | commit in a stream of 400 | ``0x004 still reads 00000003 after 20  | pass, 6  |
 |                   | empty symbols             | reads``                                | reads    |
 +-------------------+---------------------------+----------------------------------------+----------+
-| snapshot_reset    | core reset as the         | ``status snapshot changed while the    | pass     |
-|                   | ``pclk`` side captures    | pclk side is about to take it``        |          |
+| snapshot_reset    | core reset as the         | ``a_snapshot_settled``, eight times    | pass     |
+|                   | ``pclk`` side captures    | (four-state simulator)                 |          |
 +-------------------+---------------------------+----------------------------------------+----------+
 
 Each case was run alone in both simulators. In Verilator the bench was built
@@ -150,16 +156,17 @@ The twelve runs of the design file:
 
 The twelve Verilator runs also pass on the mended RTL from random and all-ones
 start states (``+verilator+rand+reset+2 +verilator+seed+7`` and
-``+verilator+rand+reset+1``). ``make eco-cases-check`` passes, and the seven
-new folders match the generator's output, but the check reads its list of
-cases from ``ECO_CASES`` in ``make/eco.mk``, which does not yet name them.
+``+verilator+rand+reset+1``). ``make eco-cases-check`` passes on all thirteen
+folders of the release 1.1 cases.
 
 Not covered
 -----------
 
-- The bench was not run on a gate-level netlist. The checker's bind was seen
-  to find no target and be skipped in both simulators on a small flat design,
-  not on the top's netlist.
+- The bench was not run on a gate-level netlist by these runs; the sign-off
+  command's gatesim check runs it on the 1.1 top's netlist.
+- ``a_snapshot_settled`` counts one ``clk`` cycle as the crossing's bound, as
+  the constraints give it at 678 ps. A case that slows ``clk`` makes it
+  stricter than the bound.
 - round_trip's split between in-time and late sums (70 and above, 69 and
   below) was read from the RTL and given to the generator, so the case checks
   that the release stays where it was, not where it should be.
