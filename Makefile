@@ -337,8 +337,8 @@ lanes:
 	SIM_VERILATE='$(SIM_VERILATE)' THREADS=$(THREADS) bash tests/lanes/run_lanes.sh
 
 # SIGN-OFF
-# Every level to GDS (the slice, the 1.0 top and the ECO'd top of release 1.1), the sign-off command on each, then
-# the project's own scripts for what the command does not judge, on the 1.0 levels and on the ECO'd top. Every
+# Every level to GDS (the slice, the 1.0 top and the top of release 1.1), the sign-off command on each, then
+# the project's own scripts for what the command does not judge, on the 1.0 levels and on the 1.1 top. Every
 # step runs; the target fails if any did. The scripts are called as plain make, so that make -n prints this recipe
 # instead of running it, as it would for a line that names the MAKE variable.
 SIGNOFF_JOBS ?= 6

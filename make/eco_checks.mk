@@ -1,8 +1,8 @@
 # OWN CHECKS OF THE ECO'D TOP
-# The project's own checks of release 1.0, run on the ECO'd top. The databases are read in place and never made
+# The project's own checks of release 1.0, run on the 1.1 top. The databases are read in place and never made
 # here, and every result goes under build/eco_checks/TOP, where TOP is eco or release. ECO_CHECKS_TOP = release
 # points every input at the 1.0 top, its RTL and its sign-off run instead, so that the checks can be tried
-# before the ECO'd database exists. Each input can also be named on its own.
+# before the 1.1 top's database exists. Each input can also be named on its own.
 .PHONY: own-checks-eco own-checks-eco-selftest check-floorplan-eco check-floorplan-eco-selftest check-chains-eco \
 	check-chains-eco-selftest scan-shift-top-eco scan-shift-top-eco-selftest sim-no-x-eco sim-no-x-eco-selftest \
 	targets-top-eco targets-top-eco-selftest flat-timing-eco flat-timing-eco-selftest ir-split-eco equiv-top-eco equiv-top-eco-selftest
@@ -241,7 +241,7 @@ ir-split-eco:
 # so that its reference and hints are synthesized from them. The checker refuses paths through symbolic links,
 # so the folder is the resolved one.
 ECO_EQUIV_OUT = $(shell readlink -m $(ECO_CHECKS_DIR))/equiv
-# The self-test proves the 1.0 top's database against the ECO's sources, which must differ.
+# The self-test proves the 1.0 top's database against the 1.1 sources, which must differ.
 ECO_EQUIV_SELFTEST_DB ?= $(TOP_DIR)/final.odb
 
 # $(call eco_equiv,FOLDER,DESIGN,DATABASE,ENVIRONMENT)

@@ -5,7 +5,7 @@
 	check-handoff-liberty-selftest check-handoff-abstract-selftest check-handoff-gds-selftest
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-# Release 1.1 hands off the ECO'd top, its whole sign-off run and its flat timing (make own-checks-eco); the
+# Release 1.1 hands off the 1.1 top, its whole sign-off run and its flat timing (make own-checks-eco); the
 # slice's views are those of 1.0. HANDOFF_RELEASE=1.0 gathers the 1.0 top's views instead.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
@@ -93,7 +93,7 @@ HANDOFF_FLAT_REPORTS = $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT_DIR)/flat_$(run
 	$(HANDOFF_FLAT_DIR)/flat_interfaces.txt
 
 HANDOFF_FLAT_RUNS = $(addprefix $(HANDOFF_FLAT_DIR)/,$(addsuffix .status,$(FLAT_RUNS)))
-# The ECO'd top's flat timing runs only under make flat-timing-eco, so release 1.1 takes its runs as they are.
+# The 1.1 top's flat timing runs only under make flat-timing-eco, so release 1.1 takes its runs as they are.
 HANDOFF_FLAT_NEEDS = $(if $(filter 1.1,$(HANDOFF_RELEASE)),,$(HANDOFF_FLAT_RUNS))
 
 # SLICE LIBERTY AGAINST THE SLICE'S OWN TIMING

@@ -96,6 +96,10 @@ holds, each with the ones before it.
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 | top whole run        | 28c0d12 | top    | sign-off    | 0.0     | 0       | +3.0   | -        | 0   | - / 10,810           |
 +----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top 1.1, laid out    | b4ed740 | top 1.1| route       | -43.7   | -1.12   | -18.0  | -        | -   | 53,256 / -           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
+| top 1.1, laid out    | b4ed740 | top 1.1| eco, GDS    | -0.0    | 0       | +4.9   | -        | 0   | - / 11,293           |
++----------------------+---------+--------+-------------+---------+---------+--------+----------+-----+----------------------+
 
 Records
 -------
@@ -137,3 +141,10 @@ Records
 - *Clock, boundary hold, round trip and density of the final layouts*: the
   H-tree, hold across the slice boundaries, the CPE round trip per stage and
   the slice's density, on the build of fede2cf.
+- *Release 1.1 ECO*: the configuration check put into the routed 1.0 top by a
+  layout ECO, its derivation, its repair tries and its sign-off run; replaced
+  by the next record.
+- *Release 1.1 fixes and layout*: the four RTL faults and the shift-mode
+  check of ``scan_en``, their mends, and the 1.1 top laid out again.
+- *Release 1.1 tests of four RTL faults*: the testbench cases of those
+  faults, before and after the mends.

@@ -9,6 +9,13 @@ gives the two release 1.0 DEFs. The change is ``eco/rtl.patch`` on a copy of
 the RTL, the layout ECO is ``flow/scripts/eco_status.tcl`` (``make eco``), and
 the ECO level's sign-off configuration is ``signoff/pdcch_top_eco.toml``.
 
+The four RTL faults mended later in release 1.1 change the spine's ``clk``
+logic, so the 1.1 top is now laid out again by the 1.0 top's flow (run record
+*Release 1.1 fixes and layout*). The layout ECO below is no longer built. Its
+scripts (``flow/scripts/eco_status.tcl``, ``scripts/eco_netlist.py``,
+``scripts/eco_spacer_wires.py`` and ``eco/layout``) stay in the tree and run
+as ``make eco`` at commit 2f4ac11.
+
 The ECO logic
 -------------
 
